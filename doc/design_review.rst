@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading concrete cases through it:
+areas and pin counts against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. A second
+reading of the plan added cases 8 to 13. Each row gives the failing case, its
+severity, the fix that the plan adopted (or the reason for none) and the
+testbench run or flow run that covers it. Bench runs are named by their
+``+test=`` argument (see ``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An adopt passes two synchroniser stages, a broadcast register, the tile's
+       input register and its coefficient register, so the tiles load five or six
+       cycles after the APB access, against a limit of three.
+     - high
+     - The shadow set feeds every tile's coefficient input continuously. The
+       synchronised strobe drives the enable of each tile's coefficient clock
+       gate through buffers only.
+     - ``workload`` (``FIGURE adopt_cycles``), ``adopt_race``
+   * - 2
+     - Cosine and sine of one position cross in separate handshakes, so a
+       retune from m = 1 to m = 3 runs position 1 at (49, 49) for a while and
+       the positions carry a mix of shifts.
+     - medium
+     - Cosines and sines are staged on the APB side and one ``APPLY`` moves them
+       all on one ``dsp_clk`` edge.
+     - ``retune``
+   * - 3
+     - Hold on the one-cycle hop between abutted tiles fails at FF by 10 to 20 ps
+       once the top's tile-pin skew is added, with no place at the top to pad.
+     - high
+     - The tile's ``ctx_in`` minimum input delay is the neighbour's FF
+       clock-to-output less 10% of the tile's FF insertion less the tile-pin skew,
+       so the tile pads its own inputs. The same rule sets the other input
+       budgets.
+     - tile constraints (``doc/budgets.rst``), flat hold at FF on every hop
+   * - 4
+     - 52% cannot hold as the top's own cells over its free area in a 3:1 block
+       (21% at best).
+     - high
+     - The top's utilization counts its own cells and SRAMs over the core less
+       the tiles.
+     - ``flow/check/check_layout.tcl`` at placement
+   * - 5
+     - The SRAMs need 50 ps of hold on 772 inputs, so hold buffers would exceed
+       8% of the top's cell area.
+     - medium
+     - The SRAM clock pins hang on the register tree at an early tap, and the
+       tiles pad their own inputs.
+     - hold-buffer share at each level after routing (not run yet)
+   * - 6
+     - Counted from the end of the error capture, the update figure hides a slow
+       monitor, a large skip and a short stream that never ends.
+     - medium
+     - The count starts at the ``CAPTURE`` command, the correlation runs behind the
+       error capture, the monitor's rate and skip are stated, and a round times
+       out.
+     - ``slow_monitor`` (one beat in four, skip 1,000), ``timeout`` (1,023 beats)
+   * - 7
+     - The locked ceiling of 54,000 cells lets a tile twice the estimate pass.
+     - medium
+     - None. The ceiling is twice the estimate on purpose. The tile's count is
+       held against 27,000 by the first synthesis and by the utilization check.
+     - ``runs/first-synthesis.rst``, ``flow/check/check_layout.tcl``
+   * - 8
+     - The correlation reads a capture SRAM (one port) while the capture is
+       still writing it, when the monitor answers early.
+     - high
+     - The correlation starts only after the last capture row is written.
+     - ``workload`` with skip 0 and an early monitor
+   * - 9
+     - No port tells the monitor which 4,096 samples were captured, and the
+       command's crossing moves the window by a cycle.
+     - high
+     - ``err_ready`` stays low between rounds. Its rise is the marker, and the
+       window starts a fixed 16 cycles after it.
+     - ``workload``, ``slow_monitor`` (window found from ``err_ready`` only)
+   * - 10
+     - Resetting one domain alone makes the adopt synchroniser see a change and
+       load an unaccepted set.
+     - high
+     - The adopt is a level request with a rising-edge detector whose stored
+       value follows the synchroniser and is never reset, masked while either
+       reset is active.
+     - ``reset_alone``, ``reset_min``
+   * - 11
+     - An adopt during an update waits (breaking the limit) or loads a mixed
+       set, since the update writes coefficients one by one.
+     - high
+     - The update writes all coefficients on one edge, the set reaches every
+       tile through equal stages, and the adopt never waits.
+     - ``adopt_race``
+   * - 12
+     - The synchroniser can take one more edge than in simulation, so the adopt
+       takes four edges after the APB access.
+     - medium
+     - The request is launched at the end of the APB setup phase, 10 ns before
+       the access completes, so even four edges end first. The extra edge is not
+       modelled in RTL simulation, which allows no random delays.
+     - ``workload`` (``adopt_cycles``), ``adopt_race`` with random clock phases
+   * - 13
+     - Turning nine SRAMs by 90 degrees puts their transistors across the
+       standard cells' in a FinFET process.
+     - high
+     - Only R0, R180, MX and MY are allowed. The strip height and block outline
+       come from the unturned sizes.
+     - ``flow/check/check_layout.tcl`` (macro orientation)

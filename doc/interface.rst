@@ -1,0 +1,253 @@
+Interface
+=========
+
+Assens-TX takes two payload streams, one per sideband, and drives the DAC of
+one 50G lane with sixteen complex samples a cycle. Software configures it
+through APB, and a monitor receiver feeds its adaptation through an error
+stream. This page gives what you can see at the ports and registers, fully
+enough to verify the block from them.
+
+Clocks and resets
+-----------------
+
+=========== ========= ===============================================================
+Port        Period    Use
+=========== ========= ===============================================================
+dsp_clk     1.0 ns    datapath, tiles, SRAMs, capture, LMS engine, coefficient store
+apb_clk     10 ns     APB registers only, asynchronous to ``dsp_clk``
+dsp_rst_n   async     active low, reset of the ``dsp_clk`` domain
+apb_rst_n   async     active low, reset of the ``apb_clk`` domain
+=========== ========= ===============================================================
+
+Each reset is synchronised into both clock domains by two flip-flops and then
+acts synchronously, because the scan flip-flops of the kit have no asynchronous
+reset. A reset must be held low for at least 8 ``apb_clk`` cycles (80 ns). That
+covers both synchronisers in both domains and one complete handshake between the
+domains. It does not flush the datapath, whose registers have no reset: the DAC
+ports are undefined for ``LATENCY`` plus 10 cycles after ``dsp_rst_n`` rises.
+
+``dsp_rst_n`` alone
+   Resets the ``dsp_clk`` control logic. The shadow set and every tile's
+   coefficients return to the identity set, the live cosine and sine registers
+   to 0 (so the DAC carries zeros until software applies a shift), and a
+   capture round ends without an update. ``err_ready`` is low. The APB side
+   sees ``STATUS.dsp_in_reset`` and refuses every ``CMD`` and ``ADOPT`` write.
+   A command in flight is lost and its busy flag clears. APB registers keep
+   their values. No adopt results from the reset.
+
+``apb_rst_n`` alone
+   Resets the APB registers (staged values, ``CTRL``, flags and requests) to 0.
+   ``apb_pready`` is low while the APB domain is in reset, so no transfer
+   completes. The shadow set, the tiles' coefficients, the live cosine and sine
+   and a running round are kept. No command and no adopt results from the
+   reset.
+
+Both together
+   Every control register of both domains is reset. The first access after the
+   resets end is served normally.
+
+Ports
+-----
+
+Sample ``p`` of a stream or DAC bus is bits ``[8p+7:8p]``, position 0 being the
+earliest. The budgets are at the block's pins against the mean clock arrival at
+its registers.
+
+============== ===== ======= ========= ============================================= ==========
+Port           Dir   Width   Clock     Description                                   Budget
+============== ===== ======= ========= ============================================= ==========
+stream_upper   in    128     dsp_clk   upper sideband payload, 16 samples            in 450 ps
+stream_lower   in    128     dsp_clk   lower sideband payload, 16 samples            in 450 ps
+dac_i          out   128     dsp_clk   DAC in-phase samples, from registers          out 550 ps
+dac_q          out   128     dsp_clk   DAC quadrature samples, from registers        out 550 ps
+err_data       in    64      dsp_clk   four complex errors a beat                    in 400 ps
+err_valid      in    1       dsp_clk   beat valid                                    in 400 ps
+err_ready      out   1       dsp_clk   beat accepted, from a register                out 400 ps
+apb_psel       in    1       apb_clk   APB3 select                                   in 4 ns
+apb_penable    in    1       apb_clk   APB3 enable                                   in 4 ns
+apb_pwrite     in    1       apb_clk   APB3 write                                    in 4 ns
+apb_paddr      in    12      apb_clk   byte address, bits [1:0] ignored              in 4 ns
+apb_pwdata     in    32      apb_clk   write data                                    in 4 ns
+apb_prdata     out   32      apb_clk   read data                                     out 4 ns
+apb_pready     out   1       apb_clk   ready, low only in APB reset                  out 4 ns
+apb_pslverr    out   1       apb_clk   transfer refused                              out 4 ns
+scan_en        in    1       both      scan shift enable                             shift 3 ns
+scan_in        in    18      both      chains 0 to 15 tiles, 16 dsp_clk, 17 apb_clk  shift 3 ns
+scan_out       out   18      both      chain outputs                                 shift 3 ns
+============== ===== ======= ========= ============================================= ==========
+
+Error ``j`` (0 to 3) of a beat is I in ``err_data[16j+7:16j]`` and Q in
+``err_data[16j+15:16j+8]``, both 8-bit signed.
+
+Latency
+-------
+
+The block registers stream block ``t`` at ``dsp_clk`` edge ``t``. The DAC ports
+show the same block after edge ``t + LATENCY``. ``LATENCY`` is given in the
+table of fixed figures below, with the others that verification needs.
+
+================ ======= =====================================================================
+Figure           Value   Meaning
+================ ======= =====================================================================
+LATENCY          (RTL)   stream ports to DAC ports, in ``dsp_clk`` cycles
+COEF_TO_DAC      4       tiles load a set at edge ``A``, the first block with it leaves after ``A + 4``
+CAPTURE_OFFSET   16      capture row 0 leaves the DAC ports after edge ``R + 16``
+TIMEOUT          8,160   a round without its 1,024 error beats ends at edge ``R + 8160``
+================ ======= =====================================================================
+
+Registers
+---------
+
+APB3 with no wait states: ``apb_pready`` is 1 in every access phase while the
+APB domain is out of reset. ``apb_prdata`` and ``apb_pslverr`` are valid in the
+access phase. An access that is refused completes with ``apb_pslverr`` set and
+has no effect.
+
+======= ================ ====== =====================================================================
+Offset  Name             Access Fields
+======= ================ ====== =====================================================================
+0x000   ID               RO     ``0x41535458``
+0x004   CTRL             RW     [4:0] ``mu``, [20:8] ``skip`` in beats
+0x008   CMD              WO     [3:0] command code (table below)
+0x00C   ADOPT            WO     [0] write 1 to adopt the shadow set in every tile; 0 is ignored
+0x010   STATUS           RO     flags (table below)
+0x014   ROUND_CYCLES     RO     [13:0] length of the last round in ``dsp_clk`` cycles
+0x018   STORE_ADDR       RW     [4:0] bin, [8] word (0: ``w[0..3]``, 1: ``w[4..7]``)
+0x01C   STORE_WDATA0     RW     [31:0] bits 31 to 0 of a store word
+0x020   STORE_WDATA1     RW     [13:0] bits 45 to 32 of a store word
+0x024   STORE_RDATA0     RO     [31:0] bits 31 to 0 of the word read by ``STORE_READ``
+0x028   STORE_RDATA1     RO     [13:0] bits 45 to 32
+0x040   SHADOW_0 to _7   RW     [9:0] staged coefficient ``w[i]`` at ``0x040 + 4i``
+0x080   COS_0 to _15     RW     [7:0] staged cosine of position ``p`` at ``0x080 + 4p``
+0x0C0   SIN_0 to _15     RW     [7:0] staged sine of position ``p`` at ``0x0C0 + 4p``
+======= ================ ====== =====================================================================
+
+Reserved bits read 0. Every other address, a write to a read-only register and
+a read of a write-only one are refused. Every register resets to 0.
+
+=== ============== ==================================================================================
+Code Command       Action in the ``dsp_clk`` domain
+=== ============== ==================================================================================
+1   APPLY          the 16 staged cosines and sines become live in every position on one edge
+2   CAPTURE        starts a capture round with ``CTRL.skip`` and ``CTRL.mu``
+3   SHADOW_WRITE   the shadow set becomes the 8 staged ``SHADOW_i`` values on one edge
+4   SHADOW_READ    the staged ``SHADOW_i`` registers take the shadow set
+5   STORE_LOAD     the shadow set takes bin ``STORE_ADDR.bin`` of the store, if its parity and valid bits hold
+6   STORE_SAVE     both words of the bin take the shadow set, with parity, valid 1 and adapted
+7   STORE_WRITE    word ``STORE_ADDR.word`` of the bin takes ``STORE_WDATA`` as written
+8   STORE_READ     ``STORE_RDATA`` takes word ``STORE_ADDR.word`` of the bin
+=== ============== ==================================================================================
+
+Other codes are refused.
+
+===== ================ =================================================================================
+Bit   Flag             Meaning
+===== ================ =================================================================================
+0     dsp_in_reset     the ``dsp_clk`` domain is in reset
+1     cmd_busy         a ``CMD`` is being carried to the ``dsp_clk`` domain
+2     adopt_busy       an ``ADOPT`` is being carried
+3     round_busy       a capture round was started and its end has not been seen yet
+4     round_done       the last round ended with an update, cleared by the next ``CAPTURE``
+5     round_timeout    the last round ended by its timeout, without an update
+6     parity_error     the last ``STORE_LOAD`` found a parity error or an invalid word
+7     status_valid     the status from the ``dsp_clk`` domain has been refreshed since the APB reset
+===== ================ =================================================================================
+
+Configuration
+-------------
+
+Normal operation is set up in this order:
+
+#. Write ``COS_p`` and ``SIN_p`` for the wanted shift and issue ``APPLY``.
+#. Write ``SHADOW_0`` to ``SHADOW_7`` and issue ``SHADOW_WRITE``, or select a bin in
+   ``STORE_ADDR`` and issue ``STORE_LOAD``.
+#. Write 1 to ``ADOPT``. Every tile uses the set from one ``dsp_clk`` edge on.
+#. For adaptation, write ``CTRL`` and issue ``CAPTURE``. Poll ``STATUS`` until
+   ``round_busy`` is 0, read the result with ``SHADOW_READ`` and adopt it.
+
+Each command is carried by a request and acknowledge handshake, and the data it
+takes (staged registers, ``CTRL``, ``STORE_*``) is held stable until
+``cmd_busy`` clears. A command is therefore complete when ``cmd_busy`` reads 0.
+
+Adoption
+--------
+
+The shadow set in the ``dsp_clk`` domain feeds every tile's coefficient input
+continuously, through equal register stages. An adopt makes every tile load
+that input on one ``dsp_clk`` edge, so the tiles always hold one complete set.
+The shadow set itself changes only on single edges (``SHADOW_WRITE``,
+``STORE_LOAD`` or an update), so an adopt that meets a change loads either the
+old set or the new one, never a mix.
+
+The request is launched at the end of the setup phase of the ``ADOPT`` write,
+one ``apb_clk`` period before the access completes. It passes one two-stage
+synchroniser, and the tiles load on the third ``dsp_clk`` edge after the launch,
+or the fourth when the first stage misses. Both come before the access
+completes, so the new set is in use no later than the completing edge.
+
+``adopt_cycles`` counts the ``dsp_clk`` edges after the ``apb_clk`` edge that
+completes the ``ADOPT`` write up to and including the edge at which the tiles
+load the new set, found at the DAC ports as the first block with the new set
+less ``COEF_TO_DAC``. It is 0 when the load comes first. The requirement is 3 at
+most.
+
+Capture round
+-------------
+
+``CAPTURE`` starts a round. The ``dsp_clk`` domain raises ``err_ready`` from a
+register after edge ``R``. ``err_ready`` is low between rounds, so its rise marks
+the window for the monitor:
+
+* Row ``c`` (0 to 255) of the capture holds the precompensator inputs of the
+  block that leaves the DAC ports after edge ``R + 16 + c``. The sample before
+  row 0 is kept too, for tap 1.
+* A beat is taken at every edge at which ``err_valid`` and ``err_ready`` are 1.
+  Beats are counted from 0. The first ``skip`` beats are discarded. Beat ``b``
+  after them carries the errors of window samples ``4b`` to ``4b + 3``.
+* ``err_ready`` falls at the edge that takes the 1,024th kept beat, so beats
+  beyond the window are never taken.
+
+The correlation starts once the last capture row is written (the capture
+memories have one port), and reads each group of four beats once they are all
+written. It handles one sample a cycle. All coefficients of the shadow set are
+updated on one edge, ``round_done`` is set and ``ROUND_CYCLES`` holds the count
+from ``R`` to that edge.
+
+A monitor that sends at least one beat every four cycles after a skip of at
+most 1,000 beats completes the update within 8,192 ``dsp_clk`` cycles of the
+``CAPTURE`` command. ``update_cycles`` is measured as the ``dsp_clk`` cycles from
+the ``apb_clk`` edge that completes the ``CAPTURE`` write to ``R`` (seen at
+``err_ready``), plus ``ROUND_CYCLES``.
+
+If the 1,024th kept beat has not been taken by edge ``R + 8160``, the round ends
+there. ``err_ready`` falls, ``round_timeout`` is set and the shadow set is not
+changed.
+
+Collisions
+----------
+
+Requests that meet on one register or resource have these outcomes.
+
+=========================================================== =======================================================
+Requests                                                    Outcome
+=========================================================== =======================================================
+``CMD`` write while ``cmd_busy``                            refused
+``ADOPT`` write while ``adopt_busy``                        refused
+``CMD`` or ``ADOPT`` write while ``dsp_in_reset``           refused
+``CAPTURE``, ``SHADOW_WRITE`` or ``STORE_LOAD`` in a round  refused, because the update owns the shadow set
+``CAPTURE`` while a capture runs                            refused (``round_busy``)
+``COS_p``/``SIN_p`` write during ``APPLY``                  refused, the staged values are held
+``SHADOW_i`` write during ``SHADOW_WRITE``/``SHADOW_READ``  refused
+``STORE_*`` write during a store command                    refused
+``CTRL`` write during ``CAPTURE``'s handshake               refused
+``ADOPT`` while the update writes the shadow set            the tiles load the old or the new set, whole
+``ADOPT`` and ``SHADOW_WRITE``/``STORE_LOAD`` at once       likewise, old or new set
+``SHADOW_READ`` during a round                              served, returns the set before or after the update
+APB and the ``dsp_clk`` side on the coefficient store       never meet, only commands access the store
+Error beats beyond 1,024                                    not taken (``err_ready`` is low)
+Error beats before the skip ends                            taken and discarded
+=========================================================== =======================================================
+
+Two commands never meet in the ``dsp_clk`` domain, because ``CMD`` carries one at
+a time. The order of an ``ADOPT`` against a ``CMD`` issued close to it is free: an
+adopt loads whatever set stands at the tiles' inputs on its edge.
