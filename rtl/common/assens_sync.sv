@@ -1,0 +1,20 @@
+// Two-flop synchroniser
+
+module assens_sync (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // Keep both stages free of reset, because a reset drives the input low and the stages follow it.
+  always_ff @(posedge clk) begin
+    first_stage <= data_in;
+    second_stage <= first_stage;
+  end
+
+  assign data_out = second_stage;
+
+endmodule
