@@ -1,0 +1,37 @@
+# Top detailed placement
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count 4
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+open_top_stage 8_repair
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+stage_banner "detailed placement"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+stage_banner "placed timing at SS"
+estimate_parasitics -placement
+report_design_area
+report_cell_mix
+report_worst_slack -max -digits 1
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/placed_setup.rpt
+report_checks -path_delay max -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/9_detail_place.odb
+write_def $build_dir/assens_tx.def
+write_verilog $build_dir/assens_tx.placed.v
+
+# Estimate congestion and wire delay by a global route that is not kept
+stage_banner "congestion estimate"
+global_route -congestion_report_file $report_dir/placed_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns

@@ -1,0 +1,136 @@
+# Top settings
+
+set project_root [file normalize [file join [file dirname [info script]] .. ..]]
+source [file join $project_root flow common platform.tcl]
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Inputs and outputs
+set build_dir [setting_from_env TOP_BUILD $project_root/build/top]
+set netlist_file [setting_from_env TOP_NETLIST $project_root/build/assens_tx/synth.v]
+set sdc_file [setting_from_env TOP_SDC $project_root/constraints/assens_tx.func.sdc]
+
+# Take the tile's final abstract and slow view where the tile is finished,
+# else its placed abstract without timing
+set tile_build [setting_from_env TILE_BUILD $project_root/build/tile]
+if {[file exists $tile_build/final/assens_tile_SS.lib]} {
+  set tile_lef [setting_from_env TILE_LEF $tile_build/final/assens_tile.lef]
+  set tile_lib [setting_from_env TILE_LIB $tile_build/final/assens_tile_SS.lib]
+} else {
+  set tile_lef [setting_from_env TILE_LEF $tile_build/assens_tile.lef]
+  set tile_lib [setting_from_env TILE_LIB ""]
+}
+file mkdir $build_dir
+
+# Macros
+set ram_lef_dir $platform_dir/lef
+set ram_lib_dir $platform_dir/lib/NLDM
+set ram_masters {fakeram_256x64 fakeram_32x46}
+set tile_master assens_tile
+set tile_count 8
+
+# Floorplan
+# Channel widths are multiples of 0.432 um in x and 2.16 um in y, so that
+# every tile sits on the row, site and M4/M5 track grids.
+set south_channel 4.32
+set end_channel 8.64
+set band_height 5.52
+set ram_channel 8.64
+set store_west_x 17.28
+set max_channel 10.0
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+
+# Strip order, west group from store_west_x eastward and capture group
+# flush with the east edge. Each entry is a macro (role, index,
+# orientation) or a pin channel. MY puts the pins on the east edge.
+set west_strip {
+  {store 0 MY} channel {store 1 R0}
+  {error 0 MY} channel {error 1 R0}
+  {error 2 MY} channel {error 3 R0}
+}
+set east_strip {
+  {capture 0 MY} channel {capture 1 R0}
+  {capture 2 MY} channel {capture 3 R0}
+  {capture 4 MY} channel
+}
+
+# Macro roles by instance name; the index is the first number in the name
+set ram_roles {
+  store   {fakeram_32x46  {u_coef_store\.}}
+  error   {fakeram_256x64 {u_error_ram\.}}
+  capture {fakeram_256x64 {u_capture_ram\.}}
+}
+
+# Mid-row cells: the wrap bank and the adopt synchroniser
+set mid_row_patterns {{^u_wrap[./]} {^u_control[./]u_adopt[./]}}
+set mid_row_width 40.0
+set mid_row_height 10.8
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_top_layer M9
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid straps: layer, width, spacing, pitch and offset in um. M5
+# also runs over the SRAMs, whose M4 supply pins it picks up.
+set grid_straps {
+  M5 {0.12 0.072 4.32 1.08}
+  M6 {0.288 0.096 8.64 2.16}
+  M7 {0.544 0.224 17.28 4.32}
+  M8 {1.6 1.2 21.6 5.4}
+  M9 {1.6 1.2 21.6 10.8}
+}
+
+# Scan chains of the top's own flops, one for each clock
+set scan_chains {
+  16 dsp_clk
+  17 apb_clk
+}
+
+# Placement
+set place_density 0.60
+set tap_distance 25
+
+# Read every view that a stage needs
+proc read_top_views {} {
+  read_physical_views
+  foreach master $::ram_masters {
+    read_lef $::ram_lef_dir/$master.lef
+  }
+  if {![file exists $::tile_lef]} {
+    error "no tile abstract at $::tile_lef"
+  }
+  read_lef $::tile_lef
+}
+
+proc read_macro_timing {} {
+  foreach master $::ram_masters {
+    read_liberty $::ram_lib_dir/$master.lib
+  }
+  if {$::tile_lib ne ""} {
+    read_liberty $::tile_lib
+  }
+}
+
+# Open a saved stage. The cell libraries go first because the first one
+# read sets the units, and the SRAM views are in ns and pF. The platform
+# gives M8 and M9 no resistance, which stops drop analysis, so they take the
+# values of the extraction rules.
+proc open_top_stage {stage} {
+  read_timing_views SS
+  read_macro_timing
+  read_db $::build_dir/$stage.odb
+  read_sdc $::sdc_file
+  read_wire_rc
+  bar_cells
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
