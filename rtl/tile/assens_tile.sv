@@ -42,8 +42,15 @@ module assens_tile
   logic [39:0]           mix_own;
   logic [39:0]           notch_own;
   logic                  unused_scan;
+  logic                  reset_q;
 
   // register the inputs
+  // The reset is registered too, so that its wire across the row does not
+  // share a cycle with the clock gate's enable.
+  always_ff @(posedge dsp_clk) begin
+    reset_q <= ~dsp_rst_n;
+  end
+
   always_ff @(posedge dsp_clk) begin
     stream_upper_q <= stream_upper;
     stream_lower_q <= stream_lower;
@@ -51,7 +58,7 @@ module assens_tile
   end
 
   always_ff @(posedge dsp_clk) begin
-    if (!dsp_rst_n) begin
+    if (reset_q) begin
       cosine_q <= '0;
       sine_q <= '0;
     end else begin
@@ -63,13 +70,13 @@ module assens_tile
   // load coefficients on adopt, or the identity set in reset
   assens_clock_gate u_coefficient_gate (
     .clock       (dsp_clk),
-    .enable      (coef_load | ~dsp_rst_n),
+    .enable      (coef_load | reset_q),
     .test_enable (1'b0),
     .gated_clock (coefficient_clock)
   );
 
   always_ff @(posedge coefficient_clock) begin
-    if (!dsp_rst_n) begin
+    if (reset_q) begin
       coefficient_q <= COEF_IDENTITY;
     end else begin
       coefficient_q <= coef_data_q;
