@@ -1,0 +1,67 @@
+include = "signoff/assens_tile.limits.toml"
+design = "designs/assens_tile.json"
+
+[files]
+synth = "build/assens_tile/synth.v"
+def = "build/tile/assens_tile.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/assens_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/assens_tile.shift.sdc"]
+
+[[timing.port]]
+name = "stream_*"
+input_ns = [-0.015, 0.30]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [-0.015, 0.60]
+
+[[timing.port]]
+name = "coef_data"
+input_ns = [-0.015, 0.60]
+
+[[timing.port]]
+name = "coef_load"
+input_ns = [-0.015, 0.45]
+
+[[timing.port]]
+name = "dsp_rst_n"
+input_ns = [-0.015, 0.65]
+
+[[timing.port]]
+name = "ctx_in"
+input_ns = [-0.015, 0.30]
+
+[[timing.port]]
+name = "ctx_out"
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "dac_*"
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "cap_data"
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [-0.015, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [-0.015, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
