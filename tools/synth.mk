@@ -1,0 +1,31 @@
+# Synthesis rules
+
+SYNTH_TOOL ?= gatesyn
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_VT ?= LVT RVT
+SYNTH_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_BUILD ?= build
+SYNTH_RTL ?= rtl
+
+SYNTH_FILES_assens_tile = $(SYNTH_RTL)/assens_pkg.sv $(wildcard $(SYNTH_RTL)/common/*.sv) $(wildcard $(SYNTH_RTL)/tile/*.sv)
+SYNTH_FILES_assens_tx = $(SYNTH_FILES_assens_tile) $(wildcard $(SYNTH_RTL)/top/*.sv) $(SYNTH_RTL)/assens_tx.sv
+
+define synth_recipe
+	@mkdir -p $(@D)
+	@printf '%s\n' $(filter %.sv,$^) > $(@D)/files.txt
+	@echo "synthesis of $(notdir $(@D)), log in $(@D)/synth.log"
+	@SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(notdir $(@D)) $(@D)/files.txt $(@D) $(SYNTH_VT) \
+		> $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/summary.txt
+endef
+
+$(SYNTH_BUILD)/assens_tile/synth.v: $(SYNTH_FILES_assens_tile) constraints/assens_tile.func.sdc $(SYNTH_SCRIPT)
+	$(synth_recipe)
+
+$(SYNTH_BUILD)/assens_tx/synth.v: $(SYNTH_FILES_assens_tx) constraints/assens_tx.func.sdc $(SYNTH_SCRIPT)
+	$(synth_recipe)
+
+.PHONY: synth synth-assens_tile synth-assens_tx
+synth: synth-assens_tile synth-assens_tx
+synth-assens_tile: $(SYNTH_BUILD)/assens_tile/synth.v
+synth-assens_tx: $(SYNTH_BUILD)/assens_tx/synth.v
