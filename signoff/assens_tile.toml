@@ -3,7 +3,8 @@ design = "designs/assens_tile.json"
 
 [files]
 synth = "build/assens_tile/synth.v"
-def = "build/tile/assens_tile.def"
+def = "build/tile/final/assens_tile.def"
+gds = "build/tile/final/assens_tile.gds"
 
 [[mode]]
 name = "func"

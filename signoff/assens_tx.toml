@@ -23,7 +23,9 @@ model = ["tb/models/fakeram_32x46.sv"]
 
 [[macro]]
 name = "assens_tile"
-lef = "build/tile/assens_tile.lef"
+lef = "build/tile/final/assens_tile.lef"
+gds = "build/tile/final/assens_tile.gds"
+lib = { slow = "build/tile/final/assens_tile_SS.lib", typical = "build/tile/final/assens_tile_TT.lib", fast = "build/tile/final/assens_tile_FF.lib" }
 
 [[timing.port]]
 name = "scan_*"

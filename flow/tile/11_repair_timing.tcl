@@ -1,0 +1,63 @@
+# Timing repair after the clock tree
+
+source [file join [file dirname [info script]] .. common platform.tcl]
+set_thread_count 4
+set build_dir $::env(TILE_BUILD)
+
+# Read the constraints again once the tree has wires, so that the port
+# budgets count from the registers' mean clock arrival at each corner
+set ::clock_tree_built 1
+open_stage_corners $build_dir/10_clock_tree.odb $::env(TILE_SDC) {SS FF}
+set_routing_layers -signal M2-M5 -clock M4-M5
+estimate_parasitics -placement
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+stage_banner "after the tree"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair setup at SS
+stage_banner "repair setup"
+repair_design
+repair_timing -setup -setup_margin 10
+connect_supplies
+
+# Repair hold with the scan enable at 0, then at 1 for any shift path that
+# the first pass leaves. The enable is constant in either mode, so its own
+# pins need no padding. Delay cells are allowed for hold alone, because they
+# give about twice the delay of a buffer for their area.
+stage_banner "repair hold"
+unset_dont_use {HB*xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin 6
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 6
+set_case_analysis 0 [get_ports scan_en]
+bar_cells
+connect_supplies
+
+# Win back setup that the hold cells took
+stage_banner "repair setup again"
+repair_timing -setup -setup_margin 10
+connect_supplies
+
+# Legalize and check
+stage_banner "legalize"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+stage_banner "repaired timing"
+report_worst_slack -max
+report_worst_slack -min
+report_wns
+report_tns
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_cell_mix
+
+write_db $build_dir/11_repair_timing.odb

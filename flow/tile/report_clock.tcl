@@ -1,0 +1,72 @@
+# Routed tile clock and timing at one corner
+
+source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common clock.tcl]
+set_thread_count 4
+set build_dir $::env(TILE_BUILD)
+set final_dir $build_dir/final
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set corner $::env(REPORT_CORNER)
+
+# Time the final layout with one corner loaded, as sign-off does
+set ::clock_tree_built 1
+read_timing_views $corner
+read_db $build_dir/14_finish.odb
+read_sdc $::env(TILE_SDC)
+read_wire_rc
+set_propagated_clock [all_clocks]
+read_spef $final_dir/assens_tile.spef
+
+# Report insertion, spread and skew of the tree
+stage_banner "clock tree at $corner"
+set arrivals [register_clock_arrivals dsp_clk]
+set insertion [report_arrival_spread all $arrivals]
+set times [dict values $arrivals]
+set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+set relay_arrivals {}
+foreach pin [relay_clock_pins] {
+  set name [get_full_name $pin]
+  dict set relay_arrivals $name [dict get $arrivals $name]
+}
+report_arrival_spread relay $relay_arrivals
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+
+# Report slack on extracted wires
+stage_banner "timing at $corner"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/final_setup_$corner.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/final_hold_$corner.rpt
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Hold the slow corner's tree to its window, and every corner to slack
+set failures {}
+if {$corner eq "SS"} {
+  set window [expr {[info exists ::env(INSERTION_WINDOW)] ? $::env(INSERTION_WINDOW) : {250 350}}]
+  set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 80}]
+  if {$insertion < [lindex $window 0] || $insertion > [lindex $window 1]} {
+    lappend failures [format "insertion %.1f ps outside %s" $insertion $window]
+  }
+  if {$spread > $skew_limit} {
+    lappend failures [format "register spread %.1f ps over %s" $spread $skew_limit]
+  }
+}
+foreach side {max min} {
+  set slack [sta::worst_slack_cmd $side]
+  if {$slack < 0} {
+    lappend failures [format "worst %s slack %.1f ps" $side [sta::time_sta_ui $slack]]
+  }
+}
+if {[llength $failures] > 0} {
+  error "tile at $corner: [join $failures {, }]"
+}
+puts "tile at $corner: clock and slack within limits"
