@@ -48,10 +48,10 @@ $(TILE_FINAL)/assens_tile.def $(TILE_FINAL)/assens_tile.v $(TILE_FINAL)/assens_t
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 $(TILE_FINAL)/assens_tile.gds: $(TILE_FINAL)/assens_tile.def flow/common/stream.py
 	@echo "stream-out, log in $(TILE_BUILD)/logs/stream.log"
-	@$(STREAM_TOOL) flow/common/stream.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top assens_tile \
+	@$(STREAM_TOOL) flow/common/stream.py $< $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top assens_tile \
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		--cells $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-		$< $@ > $(TILE_BUILD)/logs/stream.log 2>&1 || { tail -n 30 $(TILE_BUILD)/logs/stream.log; exit 1; }
+		> $(TILE_BUILD)/logs/stream.log 2>&1 || { tail -n 30 $(TILE_BUILD)/logs/stream.log; exit 1; }
 	@grep -h -E '^(cells|wrote)' $(TILE_BUILD)/logs/stream.log
 
 # Each corner's view is written in a session of its own
