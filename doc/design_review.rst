@@ -26,7 +26,7 @@ testbench run or flow run that covers it. Bench runs are named by their
      - The shadow set feeds every tile's coefficient input continuously. The
        synchronised strobe drives the enable of each tile's coefficient clock
        gate through buffers only.
-     - ``workload`` (``FIGURE adopt_cycles``), ``adopt_race``
+     - ``workload`` (``FIGURE adopt_cycles``), ``adopt_update``
    * - 2
      - Cosine and sine of one position cross in separate handshakes, so a
        retune from m = 1 to m = 3 runs position 1 at (49, 49) for a while and
@@ -65,7 +65,7 @@ testbench run or flow run that covers it. Bench runs are named by their
      - The count starts at the ``CAPTURE`` command, the correlation runs behind the
        error capture, the monitor's rate and skip are stated, and a round times
        out.
-     - ``slow_monitor`` (one beat in four, skip 1,000), ``timeout`` (1,023 beats)
+     - ``slow_errors`` (one beat in four with skip 1,000, and 1,023 beats that time out)
    * - 7
      - The locked ceiling of 54,000 cells lets a tile twice the estimate pass.
      - medium
@@ -84,7 +84,7 @@ testbench run or flow run that covers it. Bench runs are named by their
      - high
      - ``err_ready`` stays low between rounds. Its rise is the marker, and the
        window starts a fixed 16 cycles after it.
-     - ``workload``, ``slow_monitor`` (window found from ``err_ready`` only)
+     - ``workload``, ``slow_errors`` (window found from ``err_ready`` only)
    * - 10
      - Resetting one domain alone makes the adopt synchroniser see a change and
        load an unaccepted set.
@@ -92,14 +92,14 @@ testbench run or flow run that covers it. Bench runs are named by their
      - The adopt is a level request with a rising-edge detector whose stored
        value follows the synchroniser and is never reset, masked while either
        reset is active.
-     - ``reset_alone``, ``reset_min``
+     - ``resets``, ``reset_cmd``, ``reset_adopt``
    * - 11
      - An adopt during an update waits (breaking the limit) or loads a mixed
        set, since the update writes coefficients one by one.
      - high
      - The update writes all coefficients on one edge, the set reaches every
        tile through equal stages, and the adopt never waits.
-     - ``adopt_race``
+     - ``adopt_update``
    * - 12
      - The synchroniser can take one more edge than in simulation, so the adopt
        takes four edges after the APB access.
@@ -107,7 +107,7 @@ testbench run or flow run that covers it. Bench runs are named by their
      - The request is launched at the end of the APB setup phase, 10 ns before
        the access completes, so even four edges end first. The extra edge is not
        modelled in RTL simulation, which allows no random delays.
-     - ``workload`` (``adopt_cycles``), ``adopt_race`` with random clock phases
+     - ``workload`` (``adopt_cycles``), ``adopt_update`` with random clock phases
    * - 13
      - Turning nine SRAMs by 90 degrees puts their transistors across the
        standard cells' in a FinFET process.

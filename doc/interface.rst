@@ -21,7 +21,14 @@ apb_rst_n   async     active low, reset of the ``apb_clk`` domain
 
 Each reset is synchronised into both clock domains by two flip-flops and then
 acts synchronously, because the scan flip-flops of the kit have no asynchronous
-reset. A reset must be held low for at least 8 ``apb_clk`` cycles (80 ns). That
+reset. In its own domain a reset passes one more register, which drives the
+domain's reset tree. A domain therefore enters and leaves reset at the third
+rising edge of its clock after its reset pin falls or rises (counting the
+first edge that sees the new level as the first). An APB access whose setup
+phase ends at the fourth ``apb_clk`` edge after ``apb_rst_n`` rises, or later, is
+served normally. The other domain sees the reset pin through two flip-flops
+only, so ``STATUS.dsp_in_reset`` follows ``dsp_rst_n`` at the second ``apb_clk``
+edge. A reset must be held low for at least 8 ``apb_clk`` cycles (80 ns). That
 covers both synchronisers in both domains and one complete handshake between the
 domains. It does not flush the datapath, whose registers have no reset: the DAC
 ports are undefined for ``LATENCY`` plus 10 cycles after ``dsp_rst_n`` rises.
@@ -38,7 +45,8 @@ ports are undefined for ``LATENCY`` plus 10 cycles after ``dsp_rst_n`` rises.
 ``apb_rst_n`` alone
    Resets the APB registers (staged values, ``CTRL``, flags and requests) to 0.
    ``apb_pready`` is low while the APB domain is in reset, so no transfer
-   completes. The shadow set, the tiles' coefficients, the live cosine and sine
+   completes. An access whose setup phase falls in the reset completes one
+   cycle after the reset ends, with ``apb_pslverr`` set and no effect. The shadow set, the tiles' coefficients, the live cosine and sine
    and a running round are kept. No command and no adopt results from the
    reset.
 
@@ -89,7 +97,7 @@ table of fixed figures below, with the others that verification needs.
 ================ ======= =====================================================================
 Figure           Value   Meaning
 ================ ======= =====================================================================
-LATENCY          (RTL)   stream ports to DAC ports, in ``dsp_clk`` cycles
+LATENCY          29      stream ports to DAC ports, in ``dsp_clk`` cycles
 COEF_TO_DAC      4       tiles load a set at edge ``A``, the first block with it leaves after ``A + 4``
 CAPTURE_OFFSET   16      capture row 0 leaves the DAC ports after edge ``R + 16``
 TIMEOUT          8,160   a round without its 1,024 error beats ends at edge ``R + 8160``
@@ -99,9 +107,10 @@ Registers
 ---------
 
 APB3 with no wait states: ``apb_pready`` is 1 in every access phase while the
-APB domain is out of reset. ``apb_prdata`` and ``apb_pslverr`` are valid in the
-access phase. An access that is refused completes with ``apb_pslverr`` set and
-has no effect.
+APB domain is out of reset. ``apb_prdata`` and ``apb_pslverr`` are registered at
+the end of the setup phase and valid in the access phase. A write takes effect
+when its access completes, except ``ADOPT`` (see Adoption). An access that is
+refused completes with ``apb_pslverr`` set and has no effect.
 
 ======= ================ ====== =====================================================================
 Offset  Name             Access Fields
@@ -109,7 +118,7 @@ Offset  Name             Access Fields
 0x000   ID               RO     ``0x41535458``
 0x004   CTRL             RW     [4:0] ``mu``, [20:8] ``skip`` in beats
 0x008   CMD              WO     [3:0] command code (table below)
-0x00C   ADOPT            WO     [0] write 1 to adopt the shadow set in every tile; 0 is ignored
+0x00C   ADOPT            WO     [0] write 1 to adopt the shadow set in every tile, 0 does nothing
 0x010   STATUS           RO     flags (table below)
 0x014   ROUND_CYCLES     RO     [13:0] length of the last round in ``dsp_clk`` cycles
 0x018   STORE_ADDR       RW     [4:0] bin, [8] word (0: ``w[0..3]``, 1: ``w[4..7]``)
@@ -146,10 +155,12 @@ Bit   Flag             Meaning
 0     dsp_in_reset     the ``dsp_clk`` domain is in reset
 1     cmd_busy         a ``CMD`` is being carried to the ``dsp_clk`` domain
 2     adopt_busy       an ``ADOPT`` is being carried
-3     round_busy       a capture round was started and its end has not been seen yet
-4     round_done       the last round ended with an update, cleared by the next ``CAPTURE``
-5     round_timeout    the last round ended by its timeout, without an update
-6     parity_error     the last ``STORE_LOAD`` found a parity error or an invalid word
+3     round_busy       a round was started and its end has not been seen yet, or no status has arrived
+                       since a reset ended (about 50 ns)
+4     round_done       the last round ended with an update, 0 while ``round_busy``
+5     round_timeout    the last round ended by its timeout without an update, 0 while ``round_busy``
+6     parity_error     the last ``STORE_LOAD`` found a parity error or an invalid word, valid when
+                       ``cmd_busy`` falls, cleared by a good load
 7     status_valid     the status from the ``dsp_clk`` domain has been refreshed since the APB reset
 ===== ================ =================================================================================
 
@@ -219,9 +230,14 @@ most 1,000 beats completes the update within 8,192 ``dsp_clk`` cycles of the
 the ``apb_clk`` edge that completes the ``CAPTURE`` write to ``R`` (seen at
 ``err_ready``), plus ``ROUND_CYCLES``.
 
-If the 1,024th kept beat has not been taken by edge ``R + 8160``, the round ends
-there. ``err_ready`` falls, ``round_timeout`` is set and the shadow set is not
-changed.
+If the 1,024th kept beat is not taken at or before edge ``R + 8160``, the round
+ends at that edge. ``err_ready`` falls, ``round_timeout`` is set,
+``ROUND_CYCLES`` reads 8,160 and the shadow set is not changed. A ``dsp_rst_n``
+during a round drops it without an update.
+
+At one beat in four cycles from ``R`` with a skip of 1,000, the update lands at
+``R + 8127``. At one beat a cycle with no skip, it lands at ``R + 4379``, because
+the correlation waits for the last capture row.
 
 Collisions
 ----------
@@ -233,7 +249,7 @@ Requests                                                    Outcome
 =========================================================== =======================================================
 ``CMD`` write while ``cmd_busy``                            refused
 ``ADOPT`` write while ``adopt_busy``                        refused
-``CMD`` or ``ADOPT`` write while ``dsp_in_reset``           refused
+``CMD`` or ``ADOPT`` write while ``dsp_in_reset``           refused, whatever ``ADOPT[0]`` holds
 ``CAPTURE``, ``SHADOW_WRITE`` or ``STORE_LOAD`` in a round  refused, because the update owns the shadow set
 ``CAPTURE`` while a capture runs                            refused (``round_busy``)
 ``COS_p``/``SIN_p`` write during ``APPLY``                  refused, the staged values are held
@@ -249,5 +265,7 @@ Error beats before the skip ends                            taken and discarded
 =========================================================== =======================================================
 
 Two commands never meet in the ``dsp_clk`` domain, because ``CMD`` carries one at
-a time. The order of an ``ADOPT`` against a ``CMD`` issued close to it is free: an
-adopt loads whatever set stands at the tiles' inputs on its edge.
+a time. ``ADOPT`` is not refused while ``cmd_busy`` is 1. An ``ADOPT`` written in the
+access right after a ``SHADOW_WRITE`` or ``STORE_LOAD`` takes the new set. The
+order of requests issued within one synchroniser delay of a reset assertion is
+free: they may or may not take effect.
