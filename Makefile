@@ -13,6 +13,7 @@ build:
 include tools/synth.mk
 include tools/pnr.mk
 -include tools/eqcheck.mk
+-include tools/checks.mk
 
 # Model and vectors
 .PHONY: model cases
@@ -43,13 +44,30 @@ early-top: build/assens_tx/synth.v
 	$(SIGNOFF) run signoff/assens_tx.toml --early build/assens_tx/synth.v
 
 # Floorplan and scan targets
-.PHONY: check-layout
-check-layout: $(TILE_BUILD)/assens_tile.def
-	openroad -exit -no_splash -threads 4 flow/check/check_layout.tcl
+CHECK_LAYOUT = openroad -exit -no_splash -threads 4 flow/check/check_layout.tcl
+
+.PHONY: check-layout check-layout-tile check-layout-top check-layout-bad
+check-layout: check-layout-tile check-layout-bad
+
+check-layout-tile: $(TILE_BUILD)/assens_tile.def
+	CHECK_LEVEL=tile CHECK_DEF=$(TILE_BUILD)/assens_tile.def $(CHECK_LAYOUT)
+
+check-layout-top: build/top/assens_tx.def
+	CHECK_LEVEL=top CHECK_DEF=build/top/assens_tx.def $(CHECK_LAYOUT)
+
+# The hand-written bad floorplan must fail each check, not crash
+check-layout-bad: build
+	@echo "layout check on tests/cases/check_layout_bad.def, which must fail"
+	@CHECK_LEVEL=top CHECK_DEF=tests/cases/check_layout_bad.def $(CHECK_LAYOUT) > build/check_layout_bad.txt 2>&1; \
+	status=$$?; cat build/check_layout_bad.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^9 checks, 9 failed' build/check_layout_bad.txt; then \
+		echo "check-layout-bad: expected exit 1 with 9 of 9 checks failed, got exit $$status"; exit 1; \
+	fi; \
+	echo "check-layout-bad: every check failed as it must"
 
 # Continuous integration
 .PHONY: ci
-ci: model bench tile-place eqcheck-tile early check-layout
+ci: model bench tile-place eqcheck-tile eqcheck-tile-fault early check-layout
 
 .PHONY: help
 help:

@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Unknown-state check after reset
+
+set -u
+level=$1
+design=$2
+tile_netlist=${3:-}
+simulate=${SIMULATE:-tools/simulate.sh}
+tile_chains=${TILE_CHAINS:-build/tile/scan_chains.txt}
+lib_dir=${CELL_LIB_DIR:-$FLOW_HOME/platforms/asap7/lib/NLDM}
+if [ "$design" = rtl ]; then
+  view=rtl
+else
+  view=netlist
+fi
+work=${CHECK_WORK:-build/checks/xprop-$level-$view}
+
+fail() {
+  echo "XPROP FAIL: $level $view, $1"
+  exit 1
+}
+
+mkdir -p "$work"
+echo "xprop: $level $view ($design)"
+
+# List the sources of the view
+if [ "$view" = rtl ]; then
+  top=assens_tx
+  [ "$level" = tile ] && top=assens_tile
+  mapfile -t sources < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" \
+    "designs/$top.json") || fail "no file list in designs/$top.json"
+  models=("${sources[@]}")
+else
+  [ -f "$design" ] || fail "missing $design"
+  sources=("$design")
+  if [ "$level" = top ]; then
+    [ -f "$tile_netlist" ] || fail "missing tile netlist '$tile_netlist'"
+    sources=("$tile_netlist" "$design")
+  fi
+  models=("${sources[@]}")
+fi
+[ "$level" = top ] && sources+=(tb/models/fakeram_256x64.sv tb/models/fakeram_32x46.sv)
+
+# Write models of the cells in use, the RTL's clock gate among them
+python3 scripts/cell_models.py --lib-dir "$lib_dir" --output "$work/cells.v" "${models[@]}" \
+  || fail "no cell models"
+
+# Give the tile bench the chain length for its scan flush
+plusargs=()
+if [ "$level" = tile ]; then
+  length=0
+  if [ "$view" = netlist ]; then
+    [ -f "$tile_chains" ] || fail "missing $tile_chains"
+    length=$(awk '$1 == "chain" { if ($5 > longest) longest = $5 } END { print longest + 0 }' "$tile_chains")
+  fi
+  plusargs+=("+chain_length=$length")
+fi
+
+# Simulate from an unknown state
+bench=xprop_${level}_tb
+printf '%s\n' "$work/cells.v" "${sources[@]}" "tb/xprop/$bench.sv" > "$work/files.f"
+echo "xprop: simulating $bench, log in $work/sim.log"
+start=$SECONDS
+"$simulate" "$bench" "$work/files.f" "$work/sim.log" "${plusargs[@]}"
+status=$?
+elapsed=$((SECONDS - start))
+grep -E '^xprop' "$work/sim.log"
+
+result=$(grep '^XPROP RESULT' "$work/sim.log")
+[ -n "$result" ] || { tail -n 20 "$work/sim.log"; fail "the simulation ended without a result (exit $status)"; }
+eval "$(echo "$result" | sed 's/^XPROP RESULT //')"
+if [ "$level" = top ]; then
+  summary="$cycles dsp_clk cycles checked on err_ready and the APB outputs, $dac_cycles on the DAC ports, $reads reads"
+else
+  summary="$cycles dsp_clk cycles checked on the DAC outputs, $scan_cycles on scan_out after $length shift cycles"
+fi
+if [ "$status" -eq 0 ] && [ "$failures" -eq 0 ]; then
+  echo "XPROP PASS: $level $view, $summary, ${elapsed} s"
+else
+  echo "XPROP FAIL: $level $view, $failures unknown samples, $summary, ${elapsed} s"
+  exit 1
+fi
