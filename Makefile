@@ -14,6 +14,7 @@ include tools/synth.mk
 include tools/pnr.mk
 -include tools/eqcheck.mk
 -include tools/checks.mk
+include tools/pnr_top.mk
 
 # Model and vectors
 .PHONY: model cases

@@ -4,6 +4,8 @@ patience = 4
 
 [files]
 synth = "build/assens_tx/synth.v"
+def = "build/top/final/assens_tx.def"
+gds = "build/top/final/assens_tx.gds"
 
 [[mode]]
 name = "func"

@@ -99,6 +99,25 @@ set scan_chains {
 set place_density 0.60
 set tap_distance 25
 
+# Clock tree. The tree builder balances the top's registers to the tiles'
+# flops through the latency in the tile's view. The SRAM clock pins hang
+# on the register tree ram_clock_lead ahead of the registers' mean, which
+# gives the macros' 50 ps of hold on every input.
+set ram_clock_lead 60.0
+set ram_clock_buffer BUFx6f_ASAP7_75t_R
+set ram_tap_reach 120.0
+set insertion_limit [setting_from_env INSERTION_LIMIT 590.0]
+set skew_limit [setting_from_env SKEW_LIMIT 100.0]
+
+# Timing repair
+set setup_margin 10
+set slew_margin 20
+set cap_margin 20
+set hold_margin 6
+set hold_cells {HB*xp67_ASAP7_75t_R}
+set hold_area_limit [setting_from_env HOLD_AREA_LIMIT 8.0]
+set slvt_limit [setting_from_env SLVT_LIMIT 28.0]
+
 # Read every view that a stage needs
 proc read_top_views {} {
   read_physical_views
@@ -111,13 +130,18 @@ proc read_top_views {} {
   read_lef $::tile_lef
 }
 
-proc read_macro_timing {} {
+proc read_macro_timing {{corner SS} args} {
   foreach master $::ram_masters {
-    read_liberty $::ram_lib_dir/$master.lib
+    read_liberty {*}$args $::ram_lib_dir/$master.lib
   }
   if {$::tile_lib ne ""} {
-    read_liberty $::tile_lib
+    read_liberty {*}$args [tile_view $corner]
   }
+}
+
+# The tile's view at a corner sits beside its slow view
+proc tile_view {corner} {
+  return [regsub {_SS\.lib$} $::tile_lib "_$corner.lib"]
 }
 
 # Open a saved stage. The cell libraries go first because the first one
@@ -127,6 +151,22 @@ proc read_macro_timing {} {
 proc open_top_stage {stage} {
   read_timing_views SS
   read_macro_timing
+  read_db $::build_dir/$stage.odb
+  read_sdc $::sdc_file
+  read_wire_rc
+  bar_cells
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Open a saved stage with setup at SS and hold at FF in one session, each
+# corner with its own cell, SRAM and tile views
+proc open_top_stage_corners {stage} {
+  define_corners SS FF
+  foreach corner {SS FF} {
+    read_timing_views $corner -corner $corner
+    read_macro_timing $corner -corner $corner
+  }
   read_db $::build_dir/$stage.odb
   read_sdc $::sdc_file
   read_wire_rc

@@ -1,0 +1,76 @@
+# Top timing repair after the clock tree
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] repair.tcl]
+set_thread_count 4
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Read the constraints again once the tree has wires, so that the port
+# budgets count from the registers' mean clock arrival at each corner
+set ::clock_tree_built 1
+open_top_stage_corners 10_clock_tree
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+stage_banner "after the tree"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set start_area [own_cell_area]
+
+# Repair setup at SS. Keep a margin on slew and load, and keep the
+# repeaters of placement, because estimated wires are shorter than routed
+# ones on the long nets across the row.
+stage_banner "repair setup"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+connect_supplies
+
+# Repair hold at FF with functional data, then with shift data at the
+# flops' scan inputs
+stage_banner "repair hold"
+set before [instance_names]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+bar_cells
+connect_supplies
+record_hold_cells $before $build_dir/hold_cells.txt
+
+# Win back setup that the hold cells took
+stage_banner "repair setup again"
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+connect_supplies
+
+stage_banner "legalize"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+stage_banner "repaired timing"
+report_worst_slack -max
+report_worst_slack -min
+report_wns
+report_tns
+report_tns -min
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/cts_hold.rpt
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_cell_mix
+report_hold_share $build_dir/hold_cells.txt
+puts [format "own cell area %.1f um2 after the tree, %.1f um2 now" $start_area [own_cell_area]]
+
+write_db $build_dir/11_repair_timing.odb
