@@ -42,7 +42,23 @@ proc scan_swap_top {enable_port inverter_master} {
     }
     incr swapped
   }
-  puts "scan swap: $swapped flops to SDFH, $inverted with an output inverter, SE on $enable_port"
+
+  # Let the enable open every clock gate, so that gated registers shift too.
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set se [$inst findITerm SE]
+    set old_net [$se getNet]
+    if {$old_net ne "NULL"} {
+      $se disconnect
+    }
+    $se connect $enable_net
+    drop_dead_logic $old_net
+    incr gates
+  }
+  puts "scan swap: $swapped flops to SDFH, $inverted with an output inverter, $gates clock gates on $enable_port"
 }
 
 # Driver of a net: an output pin or an input port
