@@ -66,6 +66,13 @@ check-layout-bad: build
 	fi; \
 	echo "check-layout-bad: every check failed as it must"
 
+# Layout picture of the README, committed with this generator
+doc/figures/assens_tx_routed.png: build/top/final/assens_tx.def flow/top/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -exit -no_splash flow/top/picture_routed.tcl
+
+.PHONY: picture
+picture: doc/figures/assens_tx_routed.png
+
 # Continuous integration
 .PHONY: ci
 ci: model bench tile-place eqcheck-tile eqcheck-tile-fault early check-layout
