@@ -55,7 +55,16 @@
     "seconds": 40,
     "instance": "dut.gen_tile[0].u_tile",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_cmd +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_adopt +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=slow_errors +seed=5",
+      "+test=adopt_update +seed=6",
+      "+test=retune +seed=7",
+      "+test=collisions +seed=8",
+      "+test=saturate +seed=9",
+      "+test=store +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -13,6 +13,12 @@ module assens_tx_tb;
   localparam int TIMEOUT = 8160;
   localparam int UPDATE_LIMIT = 8192;
   localparam int ADOPT_LIMIT = 3;
+  localparam int ROUND_BUSY_BOUND = 100;
+  localparam int FULL_RATE_CYCLES = 4379;
+  localparam int QUARTER_RATE_CYCLES = 8127;
+  localparam int STATUS_SETTLE_EDGES = 10;
+  localparam int SERVED_EDGE = 4;
+  localparam int EARLY_DONE_EDGE = 5;
   localparam int KEPT_BEATS = 1024;
   localparam int WINDOW = 4096;
   localparam int BLOCKS = 2048;
@@ -475,6 +481,7 @@ module assens_tx_tb;
   int round_end_edge;
   int beats_taken;
   int last_beat_edge;
+  int first_beat_edge;
   int capture_rows [257];
   bit capture_ok;
   logic [63:0] kept_beats [KEPT_BEATS];
@@ -561,6 +568,8 @@ module assens_tx_tb;
       end else if (beats_taken >= plan_skip) begin
         kept_beats[beats_taken - plan_skip] = err_data;
       end
+      if (beats_taken == 0)
+        first_beat_edge = output_edge;
       beats_taken++;
       last_beat_edge = output_edge;
       presenting = 0;
@@ -652,7 +661,10 @@ module assens_tx_tb;
   bit apb_active;
   int apb_launch_edge;
   int apb_done_edge;
+  real apb_setup_ns;
+  real apb_done_ns;
   int apb_accesses;
+  int adopts_since_apb_reset;
 
   always @(negedge apb_clk)
     if (!apb_active) begin
@@ -669,6 +681,7 @@ module assens_tx_tb;
   logic [31:0] apb_reply_data;
   bit apb_reply_error;
   bit apb_reply_completed;
+  int apb_reply_waits;
 
   // Values are sampled 1 ns before the completing edge and driven at falling edges, away from both clocks.
   initial begin : apb_driver
@@ -686,6 +699,7 @@ module assens_tx_tb;
       apb_pwdata = apb_request_data;
       @(posedge apb_clk);
       apb_launch_edge = dsp_edges;
+      apb_setup_ns = $realtime;
       @(negedge apb_clk);
       apb_penable = 1;
       #(APB_PERIOD / 2.0 - 1.0);
@@ -699,6 +713,7 @@ module assens_tx_tb;
         if (ready) begin
           apb_reply_completed = 1;
           apb_done_edge = dsp_edges;
+          apb_done_ns = $realtime;
           break;
         end
         if (waited >= apb_request_wait)
@@ -706,6 +721,7 @@ module assens_tx_tb;
         waited++;
         #(APB_PERIOD - 1.0);
       end
+      apb_reply_waits = waited;
       apb_accesses++;
       apb_active = 0;
       apb_request = 0;
@@ -724,6 +740,8 @@ module assens_tx_tb;
     read_data = apb_reply_data;
     error = apb_reply_error;
     completed = apb_reply_completed;
+    if (write && address == REG_ADOPT && data[0] && completed && !error)
+      adopts_since_apb_reset++;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);
@@ -756,9 +774,23 @@ module assens_tx_tb;
       fail($sformatf("%s: read 0x%08h from 0x%03h, expected 0x%08h", what, data, address, expected));
   endtask
 
+  logic [31:0] last_status;
+
   task automatic read_status(output logic [31:0] status);
     apb_read(REG_STATUS, status);
+    check_status_rules(status);
   endtask
+
+  // Check the rules that hold between the flags in every read of STATUS.
+  function automatic void check_status_rules(logic [31:0] status);
+    last_status = status;
+    if (status[31:8] !== 0)
+      fail($sformatf("STATUS reads 0x%08h, reserved bits set", status));
+    if (status[ROUND_BUSY] === 1'b1 && (status[ROUND_DONE] !== 1'b0 || status[ROUND_TIMEOUT] !== 1'b0))
+      fail($sformatf("STATUS 0x%02h: round_done or round_timeout set while round_busy", status[7:0]));
+    if (status[DSP_IN_RESET] === 1'b0 && status[STATUS_VALID] === 1'b0 && status[ROUND_BUSY] !== 1'b1)
+      fail($sformatf("STATUS 0x%02h: round_busy clear while status_valid is 0", status[7:0]));
+  endfunction
 
   // Poll STATUS until a flag reaches a value, at most a number of polls apart by a wait.
   task automatic wait_flag(input int flag, input bit value, input int max_polls, input int spacing, input string what);
@@ -911,18 +943,33 @@ module assens_tx_tb;
   endtask
 
   // Wait for the round's end at the ports and at STATUS, then check its outcome.
-  task automatic finish_round(input bit expect_update, input string what, output int update_cycles);
+  task automatic finish_round(input bit expect_update, input string what, output int update_cycles,
+                             input int expected_cycles = -1);
     logic [31:0] status;
     logic [31:0] data;
     int round_cycles;
+    int end_edge;
+    int last_busy_edge;
+    int clear_edge;
     coef_set_t set;
     update_cycles = -1;
     while (round_running && dsp_edges < round_r + TIMEOUT + 20)
       @(negedge dsp_clk);
     wait_dsp(16);
     errors_on = 0;
-    wait_flag(ROUND_BUSY, 0, 60, 150, what);
-    read_status(status);
+
+    // Poll back to back to place the fall of round_busy within one access.
+    last_busy_edge = -1;
+    clear_edge = -1;
+    for (int poll = 0; poll < 600 && clear_edge < 0; poll++) begin
+      read_status(status);
+      if (status[ROUND_BUSY] === 1'b1)
+        last_busy_edge = apb_launch_edge;
+      else
+        clear_edge = apb_launch_edge;
+    end
+    if (clear_edge < 0)
+      fail($sformatf("%s: round_busy still set 600 reads after err_ready fell", what));
     if (expect_update) begin
       if (!round_filled)
         fail($sformatf("%s: the error window did not fill", what));
@@ -941,6 +988,16 @@ module assens_tx_tb;
     update_cycles = round_r - round_capture_edge + round_cycles;
     note($sformatf("%s: %0d beats, last after edge %0d (R + %0d), ROUND_CYCLES %0d, update_cycles %0d",
                    what, beats_taken, last_beat_edge, last_beat_edge - round_r, round_cycles, update_cycles));
+    if (expected_cycles >= 0 && round_cycles != expected_cycles)
+      fail($sformatf("%s: ROUND_CYCLES %0d, expected %0d for this monitor", what, round_cycles, expected_cycles));
+
+    // check round_busy against the round's last edge
+    end_edge = round_r + round_cycles;
+    if (clear_edge >= 0 && clear_edge <= end_edge)
+      fail($sformatf("%s: round_busy read 0 at edge %0d, before the round ended at edge %0d", what, clear_edge, end_edge));
+    if (last_busy_edge > end_edge + ROUND_BUSY_BOUND)
+      fail($sformatf("%s: round_busy still read 1 at edge %0d, %0d edges after the round ended (bound %0d)",
+                     what, last_busy_edge, last_busy_edge - end_edge, ROUND_BUSY_BOUND));
     if (expect_update) begin
       if (round_cycles <= last_beat_edge - round_r)
         fail($sformatf("%s: ROUND_CYCLES %0d ends before the last beat (R + %0d)", what, round_cycles, last_beat_edge - round_r));
@@ -964,6 +1021,92 @@ module assens_tx_tb;
   // resets
 
   int release_apb_edges;
+  real release_ns;
+
+  // apb_clk edges at or before a time, with a margin for the clock's picosecond rounding
+  function automatic int apb_edges_to(real time_ns);
+    if (time_ns < apb_phase - 0.01)
+      return 0;
+    return int'($floor((time_ns - apb_phase) / APB_PERIOD + 0.001)) + 1;
+  endfunction
+
+  // Count apb_clk edges from the last reset release.
+  function automatic int edge_after_release(real time_ns);
+    return apb_edges_to(time_ns) - apb_edges_to(release_ns);
+  endfunction
+
+  function automatic void mark_release();
+    release_apb_edges = apb_edges;
+    release_ns = $realtime;
+  endfunction
+
+  // Return when the next access will end its setup phase on the given edge after the release.
+  task automatic wait_setup_edge(input int setup_edge);
+    while (edge_after_release($realtime) < setup_edge - 1)
+      @(posedge apb_clk);
+  endtask
+
+  // Make the first access after a reset, with its setup phase on the 4th edge.
+  task automatic first_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                              output logic [31:0] data, input string what);
+    bit error;
+    bit completed;
+    int setup_edge;
+    wait_setup_edge(SERVED_EDGE);
+    apb_access(write, address, value, data, error, completed, 0);
+    setup_edge = edge_after_release(apb_setup_ns);
+    if (setup_edge != SERVED_EDGE)
+      fail($sformatf("%s: the bench placed the first access on edge %0d after the release", what, setup_edge));
+    if (!completed || error) begin
+      fail($sformatf("%s: first access (setup on the 4th apb_clk edge after the release) not served: completed %0b, pslverr %0b",
+                     what, completed, error));
+      if (!completed)
+        report_pready_rise(what);
+    end
+  endtask
+
+  // An access whose setup phase ends in the APB reset waits and completes with PSLVERR on the 5th edge after the release.
+  // Its write to CTRL must have no effect.
+  task automatic early_access(input int setup_edge, input string what);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    int placed;
+    int done;
+    if (setup_edge > 0)
+      wait_setup_edge(setup_edge);
+    apb_access(1, REG_CTRL, {11'd0, 13'd77, 3'd0, 5'd5}, data, error, completed, 40);
+    placed = edge_after_release(apb_setup_ns);
+    done = edge_after_release(apb_done_ns);
+    if (setup_edge > 0 && placed != setup_edge)
+      fail($sformatf("%s: the bench placed the early access on edge %0d after the release", what, placed));
+    if (!completed || !error || done != EARLY_DONE_EDGE)
+      fail($sformatf("%s: access with setup on edge %0d after the release: completed %0b on edge %0d after %0d waits, pslverr %0b; expected completion with pslverr on edge %0d",
+                     what, placed, completed, done, apb_reply_waits, error, EARLY_DONE_EDGE));
+    else
+      note($sformatf("%s: access with setup on edge %0d after the release waited and completed with pslverr on edge %0d",
+                     what, placed, done));
+    expect_read(REG_CTRL, 0, {what, ": CTRL after the refused early write"});
+  endtask
+
+  // Poll STATUS until status_valid. It must be 1 from the 10th apb_clk edge after the release on.
+  task automatic settle_status(input bit round_expected, input string what);
+    logic [31:0] status;
+    int setup_edge;
+    for (int poll = 0; poll < 30; poll++) begin
+      read_status(status);
+      setup_edge = edge_after_release(apb_setup_ns);
+      if (status[STATUS_VALID] === 1'b1)
+        break;
+      if (setup_edge >= STATUS_SETTLE_EDGES) begin
+        fail($sformatf("%s: status_valid still 0 on apb_clk edge %0d after the release (STATUS 0x%02h)", what, setup_edge,
+                       status[7:0]));
+        break;
+      end
+    end
+    if (status[ROUND_BUSY] !== round_expected)
+      fail($sformatf("%s: STATUS 0x%02h once status_valid is 1, round_busy expected %0b", what, status[7:0], round_expected));
+  endtask
 
   // After a first access that was not served, report when apb_pready rose.
   task automatic report_pready_rise(input string what);
@@ -988,7 +1131,9 @@ module assens_tx_tb;
       dsp_rst_n = 1;
     if (apb)
       apb_rst_n = 1;
-    release_apb_edges = apb_edges;
+    mark_release();
+    if (apb)
+      adopts_since_apb_reset = 0;
   endtask
 
   // Bring both domains out of a minimum-length reset and check the reset state.
@@ -1003,21 +1148,31 @@ module assens_tx_tb;
     resume_checking(expect_of(EXPECT_ZERO), dsp_edges + LATENCY + 10);
     if (err_ready !== 1'b0)
       fail($sformatf("err_ready %b after the power-on reset", err_ready));
-    wait_apb(2);
-    apb_access(0, REG_ID, 0, data, error, completed, 0);
-    if (!completed || error || data !== ID_VALUE) begin
-      fail($sformatf("first access after the resets (setup on the 3rd apb_clk edge): completed %0b, pslverr %0b, ID 0x%08h",
-                     completed, error, data));
-      if (!completed)
-        report_pready_rise("power-on");
-    end
-    wait_flag(STATUS_VALID, 1, 20, 0, "status_valid after reset");
+    first_access(0, REG_ID, 0, data, "power-on");
+    if (data !== ID_VALUE)
+      fail($sformatf("ID 0x%08h in the first access after the resets", data));
+    settle_status(0, "power-on");
     read_status(status);
     if (status[6:0] !== 0)
       fail($sformatf("STATUS 0x%02h after reset, expected only status_valid", status[7:0]));
-    expect_read(REG_CTRL, 0, "CTRL after reset");
-    expect_read(REG_COS, 0, "COS_0 after reset");
-    expect_read(REG_SHADOW, 0, "SHADOW_0 after reset");
+    expect_read(REG_ROUND_CYCLES, 0, "ROUND_CYCLES after reset");
+    check_apb_registers_reset("after reset");
+  endtask
+
+  // Read every APB register that an APB reset clears.
+  task automatic check_apb_registers_reset(input string what);
+    expect_read(REG_CTRL, 0, {"CTRL ", what});
+    expect_read(REG_STORE_ADDR, 0, {"STORE_ADDR ", what});
+    expect_read(REG_STORE_WDATA0, 0, {"STORE_WDATA0 ", what});
+    expect_read(REG_STORE_WDATA1, 0, {"STORE_WDATA1 ", what});
+    expect_read(REG_STORE_RDATA0, 0, {"STORE_RDATA0 ", what});
+    expect_read(REG_STORE_RDATA1, 0, {"STORE_RDATA1 ", what});
+    for (int i = 0; i < 8; i++)
+      expect_read(REG_SHADOW + 12'(4 * i), 0, $sformatf("SHADOW_%0d %s", i, what));
+    for (int p = 0; p < 16; p++) begin
+      expect_read(REG_COS + 12'(4 * p), 0, $sformatf("COS_%0d %s", p, what));
+      expect_read(REG_SIN + 12'(4 * p), 0, $sformatf("SIN_%0d %s", p, what));
+    end
   endtask
 
   // Apply configuration A with set WA in the tiles.
@@ -1099,7 +1254,7 @@ module assens_tx_tb;
     note("capture round: skip 0, a beat every cycle from R + 1, mu 10");
     plan_errors(0, 0, 0, -1, 20);
     start_round(0, 10, set_wa, "early round");
-    finish_round(1, "early round", update_cycles);
+    finish_round(1, "early round", update_cycles, FULL_RATE_CYCLES);
     if (update_cycles > UPDATE_LIMIT)
       fail($sformatf("update_cycles %0d over %0d", update_cycles, UPDATE_LIMIT));
 
@@ -1107,7 +1262,7 @@ module assens_tx_tb;
     note("capture round: skip 1000, one beat every 4 cycles, mu 13");
     plan_errors(1000, 3, 3, -1, 40);
     start_round(1000, 13, lms_result, "workload round");
-    finish_round(1, "workload round", update_cycles);
+    finish_round(1, "workload round", update_cycles, QUARTER_RATE_CYCLES);
     updated = lms_result;
     if (update_cycles > UPDATE_LIMIT)
       fail($sformatf("update_cycles %0d over %0d", update_cycles, UPDATE_LIMIT));
@@ -1156,10 +1311,11 @@ module assens_tx_tb;
   task automatic run_resets();
     logic [31:0] data;
     logic [31:0] status;
-    bit error;
-    bit completed;
     int assert_edge;
+    real assert_ns;
+    int placed;
     int update_cycles;
+    int cycles;
     coef_set_t first_update;
 
     power_on();
@@ -1171,80 +1327,97 @@ module assens_tx_tb;
     start_round(16, 12, set_wb, "round across the APB reset");
     wait_dsp(300);
     @(negedge dsp_clk);
-    note("apb_rst_n alone for 12 apb_clk cycles");
+
+    // A spurious adopt would load WB here and show at the DAC, which keeps expecting WA.
+    if (adopts_since_apb_reset % 2 != 1 || expect_now.set == set_wb)
+      fail("bench: the APB reset must meet an odd number of adopts and a shadow set unlike the tiles' set");
+    note($sformatf("apb_rst_n alone for 12 apb_clk cycles, %0d adopt since the last APB reset, shadow set WB, tiles WA",
+                   adopts_since_apb_reset));
     apb_rst_n = 0;
     wait_apb(3);
-    apb_access(0, REG_ID, 0, data, error, completed, 4);
-    if (completed)
-      fail("an access completed while the APB domain was in reset");
-    wait_apb(6);
-    @(negedge dsp_clk);
-    apb_rst_n = 1;
-    release_apb_edges = apb_edges;
-    wait_apb(2);
-    apb_access(1, REG_CTRL, {11'd0, 13'd7, 3'd0, 5'd3}, data, error, completed, 0);
-    if (!completed || error) begin
-      fail($sformatf("first access after the APB reset not served (completed %0b, pslverr %0b)", completed, error));
-      if (!completed) begin
-        report_pready_rise("APB reset");
-        apb_write(REG_CTRL, {11'd0, 13'd7, 3'd0, 5'd3});
+    fork
+      early_access(0, "access in the APB reset");
+      begin
+        wait_apb(6);
+        @(negedge dsp_clk);
+        apb_rst_n = 1;
+        mark_release();
+        adopts_since_apb_reset = 0;
       end
-    end
-    expect_read(REG_CTRL, {11'd0, 13'd7, 3'd0, 5'd3}, "CTRL written in the first access after the APB reset");
-    expect_read(REG_COS, 0, "COS_0 after the APB reset");
-    expect_read(REG_SHADOW + 12'd4, 0, "SHADOW_1 after the APB reset");
+    join
     read_status(status);
-    if (status[ROUND_BUSY:CMD_BUSY] !== 0)
-      fail($sformatf("STATUS 0x%02h after the APB reset, busy flags set", status[7:0]));
-    while (round_running)
-      @(negedge dsp_clk);
-    if (!round_filled)
-      fail("the round did not survive the APB reset");
-    wait_flag(ROUND_DONE, 1, 60, 100, "round_done after the APB reset");
-    if (!lms_ready) begin
-      fail("no update expectation for the round across the APB reset");
-    end else begin
-      check_shadow(lms_result, "update of the round across the APB reset");
-      first_update = lms_result;
-    end
+    if (status[ADOPT_BUSY:CMD_BUSY] !== 0 || status[ROUND_BUSY] !== 1'b1)
+      fail($sformatf("STATUS 0x%02h after the APB reset in a round, expected cmd_busy 0, adopt_busy 0, round_busy 1",
+                     status[7:0]));
+    settle_status(1, "APB reset in a round");
+    check_apb_registers_reset("after the APB reset");
+    apb_write(REG_CTRL, {11'd0, 13'd7, 3'd0, 5'd3});
+    expect_read(REG_CTRL, {11'd0, 13'd7, 3'd0, 5'd3}, "CTRL written after the APB reset");
 
-    // DSP reset alone in a round, with configuration A staged again after the APB reset
+    // try commands that the surviving round refuses
+    apb_write(REG_CMD, CMD_SHADOW_WRITE, 1);
+    apb_write(REG_CMD, CMD_CAPTURE, 1);
+    apb_write(REG_CMD, CMD_STORE_LOAD, 1);
+    finish_round(1, "round across the APB reset", update_cycles);
+    if (!lms_ready)
+      fail("no update expectation for the round across the APB reset");
+    first_update = lms_result;
+
+    // DSP reset alone in a round, after one adopt since the APB reset and with the shadow set unlike the tiles' set
     stage_trig(CONFIG_A);
+    adopt(first_update, cycles, "adopt before the DSP reset");
+    write_shadow(set_wb);
     plan_errors(16, 0, 2, -1, 40);
-    start_round(16, 12, first_update, "round across the DSP reset");
+    start_round(16, 12, set_wb, "round across the DSP reset");
     wait_dsp(300);
     @(negedge dsp_clk);
-    note("dsp_rst_n alone while APB accesses run");
+    if (adopts_since_apb_reset % 2 != 1 || expect_now.set == set_wb)
+      fail("bench: the DSP reset must meet an odd number of adopts and a shadow set unlike the tiles' set");
+    note($sformatf("dsp_rst_n alone while APB accesses run, %0d adopt since the APB reset, shadow set WB", adopts_since_apb_reset));
     round_abort_allowed = 1;
-    check_enabled = 0;
     dsp_rst_n = 0;
     assert_edge = dsp_edges;
+    assert_ns = $realtime;
     watch_ready = 1;
     fork
       watch_ready_low(assert_edge + 4, "DSP reset");
     join_none
+
+    // Keep checking the blocks whose coefficients were loaded before the domain enters reset on its 3rd edge.
+    fork
+      begin
+        while (dsp_edges < assert_edge + 2 + COEF_TO_DAC)
+          @(negedge dsp_clk);
+        @(posedge dsp_clk);
+        check_enabled = 0;
+      end
+    join_none
     begin
-        wait_apb(3);
-        read_status(status);
-        if (status[DSP_IN_RESET] !== 1'b1)
-          fail($sformatf("STATUS 0x%02h in the DSP reset, dsp_in_reset not set", status[7:0]));
-        apb_write(REG_CMD, CMD_APPLY, 1);
-        apb_write(REG_ADOPT, 1, 1);
-        apb_write(REG_COS, 32'h55);
-        expect_read(REG_COS, 32'h55, "COS_0 written in the DSP reset");
-        apb_write(REG_COS, {24'd0, config_line(CONFIG_A, 0) & 8'hFF});
-        expect_read(REG_CTRL, {11'd0, 13'd16, 3'd0, 5'd12}, "CTRL in the DSP reset");
+      wait_apb(2);
+      read_status(status);
+      placed = apb_edges_to(apb_setup_ns) - apb_edges_to(assert_ns);
+      if (placed != 3)
+        fail($sformatf("bench: the STATUS read in the DSP reset was placed on edge %0d after the fall", placed));
+      if (status[DSP_IN_RESET] !== 1'b1)
+        fail($sformatf("STATUS 0x%02h on the 3rd apb_clk edge after dsp_rst_n fell, dsp_in_reset not set", status[7:0]));
+      apb_write(REG_CMD, CMD_APPLY, 1);
+      apb_write(REG_ADOPT, 1, 1);
+      apb_write(REG_ADOPT, 0, 1);
+      apb_write(REG_COS, 32'h55);
+      expect_read(REG_COS, 32'h55, "COS_0 written in the DSP reset");
+      apb_write(REG_COS, {24'd0, config_line(CONFIG_A, 0) & 8'hFF});
+      expect_read(REG_CTRL, {11'd0, 13'd16, 3'd0, 5'd12}, "CTRL in the DSP reset");
     end
     @(negedge dsp_clk);
     dsp_rst_n = 1;
-    release_apb_edges = apb_edges;
+    mark_release();
     wait_dsp(3);
     watch_ready = 0;
     resume_checking(expect_of(EXPECT_ZERO), dsp_edges + LATENCY + 10);
     arm_switch(mixer_a(set_identity), 1, 0);
-    wait_apb(2);
-    apb_write(REG_CMD, CMD_APPLY);
+    first_access(1, REG_CMD, CMD_APPLY, data, "APPLY after the DSP reset");
     wait_flag(CMD_BUSY, 0, 20, 0, "APPLY in the first access after the DSP reset");
+    settle_status(0, "DSP reset in a round");
     wait_switch(LATENCY + 120, "APPLY after the DSP reset");
     for (int p = 0; p < 16; p++) begin
       expect_read(REG_COS + 12'(4 * p), {24'd0, config_line(CONFIG_A, p) & 8'hFF}, $sformatf("COS_%0d after the DSP reset", p));
@@ -1253,17 +1426,19 @@ module assens_tx_tb;
     round_abort_allowed = 0;
     if (!round_aborted)
       fail("the round was not ended by the DSP reset");
-    wait_flag(STATUS_VALID, 1, 20, 0, "status_valid after the DSP reset");
     read_status(status);
     if (status[6:0] !== 0)
       fail($sformatf("STATUS 0x%02h after the DSP reset, expected only status_valid", status[7:0]));
     check_shadow(set_identity, "shadow set after the DSP reset");
-    wait_dsp(200);
+
+    // A late adopt from the reset would now load WA, while the DAC keeps expecting the identity set.
+    write_shadow(set_wa);
+    wait_dsp(300);
 
     // a round still runs after the DSP reset
     // Small errors and a small step let the low bits of the sums reach the update.
     plan_errors(0, 0, 0, -1, 2);
-    start_round(0, 6, set_identity, "round after the DSP reset");
+    start_round(0, 6, set_wa, "round after the DSP reset");
     finish_round(1, "round after the DSP reset", update_cycles);
   endtask
 
@@ -1271,7 +1446,7 @@ module assens_tx_tb;
   coef_set_t sweep_sets [4];
 
   task automatic sweep_point(input bit adopt_transfer, input bit dsp, input bit apb, input real offset_ns,
-                             inout coef_set_t shadow, inout int set_index);
+                             input bit early, inout coef_set_t shadow, inout int set_index);
     logic [31:0] data;
     logic [31:0] status;
     bit error;
@@ -1317,29 +1492,31 @@ module assens_tx_tb;
         end
         if (apb)
           apb_rst_n = 0;
-        #(RESET_NS);
+
+        // Release 0.5 ns past the minimum, so the release never falls on an apb_clk edge and the edge count is exact.
+        #(RESET_NS + 0.5);
         dsp_rst_n = 1;
         apb_rst_n = 1;
-        release_apb_edges = apb_edges;
+        mark_release();
+        if (apb)
+          adopts_since_apb_reset = 0;
       end
     join
     launch = apb_launch_edge;
     if (dsp)
       resume_checking(expect_of(EXPECT_ZERO), dsp_edges + LATENCY + 10);
 
-    // first access after the reset
-    wait_apb(2);
-    apb_access(0, REG_STATUS, 0, status, error, completed, 0);
-    if (!completed || error) begin
-      fail($sformatf("%s: first access after the reset not served (completed %0b, pslverr %0b)", what, completed, error));
-      if (!completed)
-        report_pready_rise(what);
+    // Make the first access on the 3rd edge at every other point of an APB reset, else on the 4th.
+    if (apb && early) begin
+      early_access(3, what);
+      read_status(status);
+    end else begin
+      first_access(0, REG_STATUS, 0, status, what);
+      check_status_rules(status);
     end
-    else if (status[ROUND_BUSY:CMD_BUSY] !== 0)
-      fail($sformatf("%s: STATUS 0x%02h in the first access after the reset, busy set", what, status[7:0]));
-    wait_flag(CMD_BUSY, 0, 20, 0, what);
-    wait_flag(ADOPT_BUSY, 0, 20, 0, what);
-    wait_flag(STATUS_VALID, 1, 20, 0, what);
+    if (status[ADOPT_BUSY:DSP_IN_RESET] !== 0)
+      fail($sformatf("%s: STATUS 0x%02h after the reset, dsp_in_reset, cmd_busy or adopt_busy set", what, status[7:0]));
+    settle_status(0, what);
 
     // outcome
     if (dsp) begin
@@ -1400,7 +1577,7 @@ module assens_tx_tb;
     for (int kind = 0; kind < 3; kind++) begin
       for (int step = 0; step < 90; step++) begin
         offset = -10.0 + real'(step);
-        sweep_point(adopt_transfer, kind != 1, kind != 0, offset, shadow, set_index);
+        sweep_point(adopt_transfer, kind != 1, kind != 0, offset, step % 2 == 1, shadow, set_index);
       end
     end
   endtask
@@ -1411,10 +1588,19 @@ module assens_tx_tb;
     power_on();
     configure_a(set_wa);
 
+    // The window's last rows are still being written when the early groups of beats are complete.
+    note("round: skip 0, one beat every cycle from R + 40");
+    plan_errors(0, 0, 39, -1, 20);
+    start_round(0, 12, set_wa, "late round");
+    finish_round(1, "late round", update_cycles, FULL_RATE_CYCLES);
+    if (first_beat_edge != round_r + 40)
+      fail($sformatf("bench: the late round's first beat was taken at R + %0d", first_beat_edge - round_r));
+
     note("round: skip 1000, one beat every 4 cycles");
+    write_shadow(set_wa);
     plan_errors(1000, 3, 3, -1, 40);
     start_round(1000, 12, set_wa, "slow round");
-    finish_round(1, "slow round", update_cycles);
+    finish_round(1, "slow round", update_cycles, QUARTER_RATE_CYCLES);
     worst = update_cycles;
     if (update_cycles > UPDATE_LIMIT)
       fail($sformatf("update_cycles %0d over %0d", update_cycles, UPDATE_LIMIT));
@@ -1432,6 +1618,15 @@ module assens_tx_tb;
     plan_errors(5, 0, 0, 5 + KEPT_BEATS - 1, 40);
     start_round(5, 12, lms_result, "short round");
     finish_round(0, "short round", update_cycles);
+
+    // Steps far beyond the coefficient range saturate the update in both directions.
+    note("rounds at the limits of mu: 0 and 31");
+    plan_errors(0, 0, 0, -1, 40);
+    start_round(0, 0, lms_shadow, "round with mu 0");
+    finish_round(1, "round with mu 0", update_cycles, FULL_RATE_CYCLES);
+    plan_errors(0, 0, 0, -1, 40);
+    start_round(0, 31, lms_result, "round with mu 31");
+    finish_round(1, "round with mu 31", update_cycles, FULL_RATE_CYCLES);
     $display("FIGURE update_cycles %0d", worst);
   endtask
 
@@ -1560,6 +1755,19 @@ module assens_tx_tb;
       fail("too few saturation blocks checked");
   endtask
 
+  // Check parity_error in the STATUS read that first shows cmd_busy clear.
+  function automatic void check_parity(bit expected, string what);
+    if (last_status[CMD_BUSY] !== 1'b0 || last_status[PARITY_ERROR] !== expected)
+      fail($sformatf("%s: STATUS 0x%02h when cmd_busy fell, expected parity_error %0b", what, last_status[7:0], expected));
+  endfunction
+
+  task automatic write_store_word(input int bin, input int word_index, input logic [45:0] word);
+    apb_write(REG_STORE_ADDR, bin | (word_index << 8));
+    apb_write(REG_STORE_WDATA0, word[31:0]);
+    apb_write(REG_STORE_WDATA1, {18'd0, word[45:32]});
+    command(CMD_STORE_WRITE, "STORE_WRITE");
+  endtask
+
   task automatic run_store();
     logic [45:0] words [2][32];
     logic [45:0] word;
@@ -1618,24 +1826,24 @@ module assens_tx_tb;
     write_shadow(set_q);
     apb_write(REG_STORE_ADDR, 32'd9);
     command(CMD_STORE_LOAD, "STORE_LOAD");
-    read_status(status);
-    if (status[PARITY_ERROR] !== 1'b0)
-      fail("parity_error after a good STORE_LOAD");
+    check_parity(0, "good STORE_LOAD");
     check_shadow(set_p, "set loaded from bin 9");
     adopt(set_p, cycles, "adopt of the loaded set");
 
-    note("STORE_LOAD of a word with a parity error");
+    note("STORE_LOAD with a parity error in each coefficient in turn");
     write_shadow(set_q);
-    word = store_word(set_p, 1, 1, 0);
-    word[11 * 2 + 10] = ~word[11 * 2 + 10];
-    apb_write(REG_STORE_ADDR, 32'd9 | (1 << 8));
-    apb_write(REG_STORE_WDATA0, word[31:0]);
-    apb_write(REG_STORE_WDATA1, {18'd0, word[45:32]});
-    command(CMD_STORE_WRITE, "STORE_WRITE");
-    apb_write(REG_STORE_ADDR, 32'd9);
-    command(CMD_STORE_LOAD, "STORE_LOAD");
-    wait_flag(PARITY_ERROR, 1, 10, 0, "parity_error after a bad word");
-    check_shadow(set_q, "shadow set after a parity error");
+    for (int slot = 0; slot < 8; slot++) begin
+
+      // flip the parity bit of even slots and a coefficient bit of odd ones
+      word = store_word(set_p, slot / 4, 1, 0);
+      word[11 * (slot % 4) + (slot % 2 == 0 ? 10 : 3)] ^= 1'b1;
+      write_store_word(9, slot / 4, word);
+      apb_write(REG_STORE_ADDR, 32'd9);
+      command(CMD_STORE_LOAD, "STORE_LOAD");
+      check_parity(1, $sformatf("STORE_LOAD with a parity error in w[%0d]", slot));
+      check_shadow(set_q, $sformatf("shadow set after a parity error in w[%0d]", slot));
+      write_store_word(9, slot / 4, store_word(set_p, slot / 4, 1, 0));
+    end
 
     note("STORE_LOAD of a good bin clears parity_error");
     apb_write(REG_STORE_ADDR, 32'd5);
@@ -1648,7 +1856,7 @@ module assens_tx_tb;
     command(CMD_STORE_WRITE, "STORE_WRITE");
     apb_write(REG_STORE_ADDR, 32'd5);
     command(CMD_STORE_LOAD, "STORE_LOAD");
-    wait_flag(PARITY_ERROR, 0, 10, 0, "parity_error after a good load");
+    check_parity(0, "good STORE_LOAD after an error");
     check_shadow(set_wa, "set loaded from bin 5");
 
     note("STORE_LOAD of a word with valid 0");
@@ -1659,7 +1867,7 @@ module assens_tx_tb;
     apb_write(REG_STORE_WDATA1, {18'd0, word[45:32]});
     command(CMD_STORE_WRITE, "STORE_WRITE");
     command(CMD_STORE_LOAD, "STORE_LOAD");
-    wait_flag(PARITY_ERROR, 1, 10, 0, "parity_error after an invalid word");
+    check_parity(1, "STORE_LOAD of a word with valid 0");
     check_shadow(set_q, "shadow set after an invalid word");
     wait_dsp(100);
   endtask
