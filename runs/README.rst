@@ -1,0 +1,102 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS for setup and at FF
+for hold, from the flow's own reports with one corner a session unless the
+row says otherwise. Area is standard-cell area (the top's own cells only).
+The record of each run is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 8 8 8 8 8 10 22
+
+   * - Level, run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile, first synthesis
+     - synthesis
+     - +2.5 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,647.4
+     - ``first-synthesis.rst``
+   * - top, first synthesis
+     - synthesis
+     - +0.5 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 2,238.8
+     - ``first-synthesis.rst``
+   * - tile, first placement
+     - detailed placement
+     - +14.8
+     - 0
+     - -15.5
+     - 0 (trial route)
+     - n/a
+     - 1,924 (68%)
+     - ``tile-backend.rst``
+   * - top, first placement
+     - detailed placement
+     - +69.7
+     - 0
+     - n/a
+     - 0.099 (placement estimate)
+     - n/a
+     - 3,260.3
+     - ``top-placement.rst``
+   * - tile, first back end
+     - GDS and views
+     - +16.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,036.8
+     - ``tile-backend.rst``
+   * - top, first back end
+     - GDS
+     - +91.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,550.8
+     - ``top-backend.rst``
+   * - top, scan check
+     - scan shift on the final netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top-scan-chain.rst``
+   * - both, rebuild at 1e1eca0
+     - GDS and views
+     - tile +24.1, top +95.4
+     - 0
+     - tile +5.5, top +7.3
+     - 0
+     - 0
+     - tile 2,039.5, top 3,713.4
+     - ``rebuild.rst``
+   * - testbench, first run
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench-first.rst``
