@@ -15,6 +15,7 @@ include tools/pnr.mk
 -include tools/eqcheck.mk
 -include tools/checks.mk
 include tools/pnr_top.mk
+include scripts/checks_timing.mk
 
 # Model and vectors
 .PHONY: model cases
@@ -32,7 +33,7 @@ bench-tile:
 	$(SIGNOFF) run signoff/assens_tile.toml --only lock,design,bench
 
 bench-top:
-	$(SIGNOFF) run signoff/assens_tx.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/assens_tx.toml --only lock,design,bench,mutants,coverage
 
 # Constraints before routing
 .PHONY: early early-tile early-top

@@ -1,0 +1,118 @@
+# Timing and size checks
+
+STA ?= sta
+OPENROAD ?= openroad
+TCLSH ?= tclsh
+TIMING_STA = $(STA) -no_splash -threads 4 -exit
+TIMING_OPENROAD = $(OPENROAD) -no_splash -threads 4 -exit
+
+TIMING_BUILD ?= build/timing
+TIMING_TILE_DIR ?= build/tile/final
+TIMING_TOP_DIR ?= build/top/final
+TIMING_TILE_LIB_DIR ?= $(TIMING_TILE_DIR)
+TIMING_TILE_SYNTH ?= build/assens_tile/synth.v
+TIMING_TOP_SYNTH ?= build/assens_tx/synth.v
+TIMING_MODES ?= func shift
+TIMING_CORNERS ?= SS FF
+VIEW_CORNERS ?= SS TT FF
+
+TIMING_SCRIPTS = scripts/timing
+TIMING_TILE_SDC = constraints/assens_tile.func.sdc
+TIMING_TILE_INPUTS = $(TIMING_TILE_DIR)/assens_tile.v $(TIMING_TILE_DIR)/assens_tile.spef
+TIMING_TILE_LIBS = $(foreach corner,$(VIEW_CORNERS),$(TIMING_TILE_LIB_DIR)/assens_tile_$(corner).lib)
+TIMING_TOP_INPUTS = $(TIMING_TOP_DIR)/assens_tx.v $(TIMING_TOP_DIR)/assens_tx.spef
+TIMING_BLOCK_SDC = $(foreach mode,$(TIMING_MODES),constraints/assens_tx.$(mode).sdc)
+
+export TIMING_BUILD TIMING_MODES TIMING_CORNERS VIEW_CORNERS
+
+# Stop early, with a verdict, where an input is missing
+timing_missing = $(strip $(foreach file,$(1),$(if $(wildcard $(file)),,$(file))))
+define timing_require
+	@if [ -n "$(call timing_missing,$(1))" ]; then echo "cannot read: $(call timing_missing,$(1))"; echo "FAIL $(2)"; exit 1; fi
+endef
+
+# Block timing, flat or on the tile models, one mode and corner a session
+$(TIMING_BUILD)/flat_%/summary.tsv: $(TIMING_TOP_INPUTS) $(TIMING_TILE_INPUTS) $(TIMING_BLOCK_SDC) $(TIMING_SCRIPTS)/block_timing.tcl
+	@mkdir -p $(@D)
+	@echo "flat timing $*, log in $(@D)/log.txt"
+	@TIMING_CORNER=$(lastword $(subst _, ,$*)) BLOCK_VIEW=flat BLOCK_SDC=constraints/assens_tx.$(firstword $(subst _, ,$*)).sdc \
+		TOP_NETLIST=$(TIMING_TOP_DIR)/assens_tx.v TOP_SPEF=$(TIMING_TOP_DIR)/assens_tx.spef \
+		TILE_NETLIST=$(TIMING_TILE_DIR)/assens_tile.v TILE_SPEF=$(TIMING_TILE_DIR)/assens_tile.spef TIMING_OUT=$(@D) \
+		$(TIMING_STA) $(TIMING_SCRIPTS)/block_timing.tcl > $(@D)/log.txt 2>&1 || { grep -v '^Warning' $(@D)/log.txt | tail -n 20; exit 1; }
+	@grep -E '^[0-9:]+ (flat|hop|wrap|clock)' $(@D)/log.txt
+
+$(TIMING_BUILD)/model_%/summary.tsv: $(TIMING_TOP_INPUTS) $(TIMING_TILE_LIBS) $(TIMING_BLOCK_SDC) $(TIMING_SCRIPTS)/block_timing.tcl
+	@mkdir -p $(@D)
+	@echo "timing on the tile models $*, log in $(@D)/log.txt"
+	@TIMING_CORNER=$(lastword $(subst _, ,$*)) BLOCK_VIEW=model BLOCK_SDC=constraints/assens_tx.$(firstword $(subst _, ,$*)).sdc \
+		TOP_NETLIST=$(TIMING_TOP_DIR)/assens_tx.v TOP_SPEF=$(TIMING_TOP_DIR)/assens_tx.spef \
+		TILE_LIB=$(TIMING_TILE_LIB_DIR)/assens_tile_$(lastword $(subst _, ,$*)).lib TIMING_OUT=$(@D) \
+		$(TIMING_STA) $(TIMING_SCRIPTS)/block_timing.tcl > $(@D)/log.txt 2>&1 || { grep -v '^Warning' $(@D)/log.txt | tail -n 20; exit 1; }
+	@grep -E '^[0-9:]+ model (setup|hold)' $(@D)/log.txt
+
+# Tile port slacks from the layout and from each view
+$(TIMING_BUILD)/tile_layout_%/ports.tsv: $(TIMING_TILE_INPUTS) $(TIMING_TILE_SDC) $(TIMING_SCRIPTS)/tile_views.tcl
+	@mkdir -p $(@D)
+	@TIMING_CORNER=$* VIEW_SIDE=layout TILE_SDC=$(TIMING_TILE_SDC) TILE_NETLIST=$(TIMING_TILE_DIR)/assens_tile.v \
+		TILE_SPEF=$(TIMING_TILE_DIR)/assens_tile.spef TIMING_OUT=$(@D) \
+		$(TIMING_STA) $(TIMING_SCRIPTS)/tile_views.tcl > $(@D)/log.txt 2>&1 || { grep -v '^Warning' $(@D)/log.txt | tail -n 20; exit 1; }
+	@grep -E '^[0-9:]+ wrote' $(@D)/log.txt
+
+$(TIMING_BUILD)/tile_model_%/ports.tsv: $(TIMING_TILE_LIBS) $(TIMING_TILE_DIR)/assens_tile.v $(TIMING_TILE_SDC) $(TIMING_SCRIPTS)/tile_views.tcl
+	@mkdir -p $(@D)
+	@TIMING_CORNER=$* VIEW_SIDE=model TILE_SDC=$(TIMING_TILE_SDC) TILE_NETLIST=$(TIMING_TILE_DIR)/assens_tile.v \
+		TILE_LIB=$(TIMING_TILE_LIB_DIR)/assens_tile_$*.lib TIMING_OUT=$(@D) \
+		$(TIMING_STA) $(TIMING_SCRIPTS)/tile_views.tcl > $(@D)/log.txt 2>&1 || { grep -v '^Warning' $(@D)/log.txt | tail -n 20; exit 1; }
+	@grep -E '^[0-9:]+ wrote' $(@D)/log.txt
+
+# The tile's own clock tree, timed as its flow does
+$(TIMING_BUILD)/tile_clock_SS/clock.tsv: $(TIMING_TILE_INPUTS) $(TIMING_TILE_SDC) $(TIMING_SCRIPTS)/tile_clock.tcl
+	@mkdir -p $(@D)
+	@TIMING_CORNER=SS TILE_SDC=$(TIMING_TILE_SDC) TILE_NETLIST=$(TIMING_TILE_DIR)/assens_tile.v \
+		TILE_SPEF=$(TIMING_TILE_DIR)/assens_tile.spef TIMING_OUT=$(@D) \
+		$(TIMING_STA) $(TIMING_SCRIPTS)/tile_clock.tcl > $(@D)/log.txt 2>&1 || { grep -v '^Warning' $(@D)/log.txt | tail -n 20; exit 1; }
+
+# Cell mix, areas and channels of each level
+$(TIMING_BUILD)/layout/tile.tsv: $(TIMING_TILE_DIR)/assens_tile.def $(TIMING_TILE_SYNTH) $(TIMING_SCRIPTS)/layout_figures.tcl
+	@mkdir -p $(@D)
+	@LAYOUT_LEVEL=tile LAYOUT_DEF=$< SYNTH_NETLIST=$(TIMING_TILE_SYNTH) FIGURES_OUT=$@ \
+		$(TIMING_OPENROAD) $(TIMING_SCRIPTS)/layout_figures.tcl > $(@D)/tile.log 2>&1 || { tail -n 20 $(@D)/tile.log; exit 1; }
+
+$(TIMING_BUILD)/layout/top.tsv: $(TIMING_TOP_DIR)/assens_tx.def $(TIMING_TOP_SYNTH) $(TIMING_TILE_DIR)/assens_tile.lef $(TIMING_SCRIPTS)/layout_figures.tcl
+	@mkdir -p $(@D)
+	@LAYOUT_LEVEL=top LAYOUT_DEF=$< SYNTH_NETLIST=$(TIMING_TOP_SYNTH) TILE_LEF=$(TIMING_TILE_DIR)/assens_tile.lef FIGURES_OUT=$@ \
+		$(TIMING_OPENROAD) $(TIMING_SCRIPTS)/layout_figures.tcl > $(@D)/top.log 2>&1 || { tail -n 20 $(@D)/top.log; exit 1; }
+
+# Checks
+TIMING_BLOCK_RUNS = $(foreach view,flat model,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_BUILD)/$(view)_$(mode)_$(corner)/summary.tsv)))
+TIMING_VIEW_RUNS = $(foreach side,layout model,$(foreach corner,$(VIEW_CORNERS),$(TIMING_BUILD)/tile_$(side)_$(corner)/ports.tsv))
+TIMING_LAYOUT_RUNS = $(TIMING_BUILD)/layout/tile.tsv $(TIMING_BUILD)/layout/top.tsv
+
+.PHONY: check-timing check-flat-timing check-views check-clock check-cells check-utilization \
+	timing-inputs-flat timing-inputs-views timing-inputs-clock timing-inputs-layout
+check-timing: check-views check-clock check-cells check-utilization check-flat-timing
+
+timing-inputs-flat:
+	$(call timing_require,$(TIMING_TOP_INPUTS) $(TIMING_TILE_INPUTS) $(TIMING_TILE_LIBS) $(TIMING_BLOCK_SDC),flat timing)
+timing-inputs-views:
+	$(call timing_require,$(TIMING_TILE_INPUTS) $(TIMING_TILE_LIBS),tile views)
+timing-inputs-clock:
+	$(call timing_require,$(TIMING_TOP_INPUTS) $(TIMING_TILE_INPUTS),clock trees)
+timing-inputs-layout:
+	$(call timing_require,$(TIMING_TILE_DIR)/assens_tile.def $(TIMING_TOP_DIR)/assens_tx.def $(TIMING_TILE_DIR)/assens_tile.lef \
+		$(TIMING_TILE_SYNTH) $(TIMING_TOP_SYNTH),layout figures)
+
+check-flat-timing: timing-inputs-flat $(TIMING_BLOCK_RUNS)
+	@$(TCLSH) $(TIMING_SCRIPTS)/check_flat.tcl
+
+check-views: timing-inputs-views $(TIMING_VIEW_RUNS)
+	@$(TCLSH) $(TIMING_SCRIPTS)/check_views.tcl
+
+check-clock: timing-inputs-clock $(TIMING_BUILD)/tile_clock_SS/clock.tsv $(TIMING_BUILD)/flat_func_SS/summary.tsv
+	@$(TCLSH) $(TIMING_SCRIPTS)/check_clock.tcl
+
+check-cells: timing-inputs-layout $(TIMING_LAYOUT_RUNS)
+	@$(TCLSH) $(TIMING_SCRIPTS)/check_cells.tcl
+
+check-utilization: timing-inputs-layout $(TIMING_LAYOUT_RUNS)
+	@$(TCLSH) $(TIMING_SCRIPTS)/check_utilization.tcl
