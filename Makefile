@@ -74,10 +74,42 @@ doc/figures/assens_tx_routed.png: build/top/final/assens_tx.def flow/top/picture
 .PHONY: picture
 picture: doc/figures/assens_tx_routed.png
 
+# Full sign-off of both levels and the project's own checks
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS = check-scan-tile check-scan-top check-xprop check-flat-timing check-views \
+	check-clock check-cells check-utilization check-layout-top
+
+.PHONY: signoff views
+views: tile-final tile-views top-final
+
+signoff: views
+	@status=0; \
+	$(SIGNOFF) run signoff/assens_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/assens_tx.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+		echo "make $$check"; \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Hand-off views in one folder
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff: views
+	@mkdir -p $(HANDOFF)/assens_tile $(HANDOFF)/assens_tx
+	cp $(TILE_FINAL)/assens_tile.lef $(TILE_FINAL)/assens_tile.gds $(TILE_FINAL)/assens_tile.v \
+		$(TILE_FINAL)/assens_tile.spef $(TILE_FINAL)/assens_tile_SS.lib $(TILE_FINAL)/assens_tile_TT.lib \
+		$(TILE_FINAL)/assens_tile_FF.lib constraints/assens_tile.func.sdc constraints/assens_tile.shift.sdc \
+		$(HANDOFF)/assens_tile/
+	cp $(TOP_FINAL)/assens_tx.gds $(TOP_FINAL)/assens_tx.v $(TOP_FINAL)/assens_tx.spef $(TOP_FINAL)/assens_tx.def \
+		constraints/assens_tx.func.sdc constraints/assens_tx.shift.sdc $(HANDOFF)/assens_tx/
+	@ls -l $(HANDOFF)/*
+
 # Continuous integration
 .PHONY: ci
 ci: model bench tile-place eqcheck-tile eqcheck-tile-fault early check-layout
 
 .PHONY: help
 help:
-	@echo "make model | cases | bench | synth | tile-place | eqcheck-tile | early | check-layout | ci"
+	@echo "make model | cases | bench | synth | tile-place | top-place | views | eqcheck-tile | early | check-layout | ci | signoff | picture"

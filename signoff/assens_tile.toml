@@ -66,3 +66,9 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops, the two chains and the clock gate's test enable are put in by the layout flow; the RTL ties scan_out low"

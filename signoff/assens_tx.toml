@@ -56,3 +56,38 @@ name = "apb_p*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops, its two chains and the clock gates' test enables are put in by the layout flow; the RTL ties scan_out[17:16] low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb_regs.cmd_req", "u_control.u_apb_regs.adopt_req", "u_control.u_apb_regs.status_ack", "u_control.u_command.cmd_ack", "u_control.u_adopt.adopt_ack", "u_control.u_status.status_req"]
+reason = "request and acknowledge levels of the command, adopt and status handshakes, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["dsp_rst_n"]
+to = ["u_control.u_dsp_reset_sync.u_sync.first_stage", "u_control.u_dsp_reset_apb_sync.first_stage"]
+reason = "asynchronous reset pin, synchronised in both clock domains"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["apb_rst_n"]
+to = ["u_control.u_apb_reset_sync.u_sync.first_stage", "u_control.u_apb_reset_dsp_sync.first_stage"]
+reason = "asynchronous reset pin, synchronised in both clock domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb_regs.cmd_apply", "u_control.u_apb_regs.cmd_capture", "u_control.u_apb_regs.cmd_shadow_write", "u_control.u_apb_regs.cmd_shadow_read", "u_control.u_apb_regs.cmd_store_load", "u_control.u_apb_regs.cmd_store_save", "u_control.u_apb_regs.cmd_store_write", "u_control.u_apb_regs.cmd_store_read", "u_control.u_apb_regs.cos_value", "u_control.u_apb_regs.sin_value", "u_control.u_apb_regs.shadow_value", "u_control.u_apb_regs.ctrl_mu", "u_control.u_apb_regs.ctrl_skip", "u_control.u_apb_regs.store_wdata", "u_control.u_apb_regs.store_word", "u_control.u_apb_regs.store_bin"]
+reason = "command flags and staged data, held by the APB side from the request until the acknowledge, taken in the dsp_clk domain on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_status.status_word", "u_control.u_shadow.shadow_read_data", "u_control.u_coef_store.store_read_data", "u_control.u_coef_store.load_failed"]
+reason = "status and read-back data, held by the dsp_clk side from before its request or acknowledge rises, taken in the apb_clk domain on the synchronised level"

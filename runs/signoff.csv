@@ -1,0 +1,16 @@
+name,figure,value
+assens_tile,bench_adopt_cycles,0
+assens_tile,bench_dac_samples_per_cycle,16
+assens_tile,bench_update_cycles,8131
+assens_tile,cell_area_um2,2039.51
+assens_tile,core_area_um2,2874.01
+assens_tile,die_area_um2,3023.31
+assens_tile,excepted_endpoints,0
+assens_tile,exceptions,2
+assens_tile,hold_slack_ns,0.005282
+assens_tile,period_ns,1
+assens_tile,power_mw,9.77157
+assens_tile,setup_slack_ns,0.033723
+assens_tile,synth_cells,10794
+assens_tile,timed_endpoints,11250
+assens_tile,wire_length_um,58711.5
