@@ -91,3 +91,8 @@ reason = "command flags and staged data, held by the APB side from the request u
 scheme = "qualified"
 from = ["u_control.u_status.status_word", "u_control.u_shadow.shadow_read_data", "u_control.u_coef_store.store_read_data", "u_control.u_coef_store.load_failed"]
 reason = "status and read-back data, held by the dsp_clk side from before its request or acknowledge rises, taken in the apb_clk domain on the synchronised level"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, so the two lowest bits are ignored"
