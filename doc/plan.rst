@@ -404,7 +404,7 @@ between them.
 
 The top's tree starts at the ``dsp_clk`` pin in the middle of the north edge,
 drops through the strip's logic area and branches symmetrically along the band
-to the eight tile pins, 60.048 um apart on either side of mid-row. The top's
+to the eight tile pins, 38.88 um apart on either side of mid-row. The top's
 own registers are balanced to the tiles' flops. The limit of 590 ps from the
 block's pin to any flop, with 100 ps of skew, gives the top its share:
 
