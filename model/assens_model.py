@@ -184,7 +184,7 @@ def switched_blocks(upper_blocks, lower_blocks, old_shift, new_shift, coefficien
     lead = -(-history_depth(taps) // BLOCK_SAMPLES)
 
     # Build, for every switch block s, a window of blocks s-lead .. s from zero history.
-    # The lead blocks only prime the filters, so row s equals the stream run through the switch.
+    # The leading blocks only prime the filters, so row s equals the stream run through the switch.
     window = (np.arange(count)[:, None] + np.arange(-lead, 1)[None, :]) % count
     upper = upper_blocks[window].reshape(count, -1)
     lower = lower_blocks[window].reshape(count, -1)

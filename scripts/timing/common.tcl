@@ -1,4 +1,4 @@
-# Timing script helpers
+# Shared timing procedures
 
 set ::timing_dir [file dirname [file normalize [info script]]]
 set ::project_root [file normalize [file join $::timing_dir .. ..]]
