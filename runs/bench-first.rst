@@ -24,7 +24,7 @@ an access in the setup phase before the release waits and is refused.
 ================================ ============ ============
 Figure                           First run    After
 ================================ ============ ============
-Runs passing                     0 of 10      see ``tb/pending``
+Runs passing                     0 of 10      10 of 10
 ``dac_samples_per_cycle``        16           16
 ``update_cycles``                8,131        8,131
 ``adopt_cycles``                 0            0

@@ -26,9 +26,12 @@ set start_area [own_cell_area]
 
 # Repair setup at SS. Keep a margin on slew and load, and keep the
 # repeaters of placement, because estimated wires are shorter than routed
-# ones on the long nets across the row.
+# ones on the long nets across the row. The scan enable's tree is repaired
+# too, with its case analysis lifted as at placement.
 stage_banner "repair setup"
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 connect_supplies
 

@@ -14,9 +14,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_top_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 foreach {layer strap} $grid_straps {
-  lassign $strap width spacing pitch offset
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  lassign $strap width spacing pitch offset first
+  set order [expr {$first eq "" ? {} : [list -starts_with $first]}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$order
 }
+lassign $edge_strap layer width spacing offset
+add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch 1.0 -offset $offset \
+  -number_of_straps 1
 
 # Space the V6 and V8 cuts apart, because pdngen's default arrays break
 # the via spacing rules there.
@@ -27,10 +31,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the SRAMs' M4 pins to the M5 straps that cross them
+# Join the SRAMs' M4 pins to dense M5 and M6 straps over them
 define_pdn_grid -name rams -macro -cells {fakeram_.*} -orient {R0 R180 MX MY} \
   -halo [list $macro_halo_x $macro_halo_y] -voltage_domains CORE
+foreach {layer strap} $ram_straps {
+  lassign $strap width spacing pitch offset
+  add_pdn_stripe -grid rams -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
+add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
 
 # Join the tiles' M5 strap pins to the M6 straps above them
 define_pdn_grid -name tiles -macro -cells [list $tile_master] -orient {R0} \

@@ -20,9 +20,24 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 connect_supplies
 
+# Hold the port buffers while repairing setup, which removes buffers and
+# would otherwise take a few of them off and leave logic on the port
 stage_banner "repair timing"
 estimate_parasitics -placement
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+set_dont_touch $port_buffers
 repair_timing -setup
+unset_dont_touch $port_buffers
 connect_supplies
 report_wns
 report_tns

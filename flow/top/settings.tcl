@@ -79,14 +79,27 @@ set supply_top_layer M9
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
-# Power grid straps: layer, width, spacing, pitch and offset in um. M5
-# also runs over the SRAMs, whose M4 supply pins it picks up.
+# Power grid straps: layer, width, spacing, pitch and offset in um, and for
+# M7 the net that comes first. Drop analysis puts each tile's current at the middle of
+# its M5 pins (y 43.2), so one M6 pair straddles that line, and M7 pairs
+# come every 4.32 um to sit beside the pins of every tile (a tile is 4.5
+# pin pitches wide). The M6 pitch also leaves a pair in the south channel.
 set grid_straps {
   M5 {0.12 0.072 4.32 1.08}
-  M6 {0.288 0.096 8.64 2.16}
-  M7 {0.544 0.224 17.28 4.32}
-  M8 {1.6 1.2 21.6 5.4}
-  M9 {1.6 1.2 21.6 10.8}
+  M6 {0.288 0.096 5.76 2.688}
+  M7 {0.544 0.096 4.32 2.064 GROUND}
+  M8 {1.6 1.2 5.6 1.8}
+  M9 {1.6 1.2 10.8 2.0}
+}
+
+# One more M6 pair under the top edge, above the last pair of the pitch
+set edge_strap {M6 0.288 0.096 128.448}
+
+# Straps over the SRAMs, from their corner. The macros draw their current
+# from the middle of their M4 pins, so M5 and M6 are denser there.
+set ram_straps {
+  M5 {0.12 0.072 1.08 0.4}
+  M6 {0.288 0.096 2.88 0.5}
 }
 
 # Scan chains of the top's own flops, one for each clock
