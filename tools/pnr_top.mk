@@ -29,7 +29,7 @@ $(TOP_BUILD)/%.odb: flow/top/%.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 		$(PNR_TOOL) $(PNR_FLAGS) -log $(TOP_BUILD)/logs/$*.log $< > /dev/null 2>&1 \
 		|| { tail -n 30 $(TOP_BUILD)/logs/$*.log; exit 1; }
 	@cat $(TOP_BUILD)/logs/$*.time
-	@grep -h -E '^(floorplan|scan|clock|SRAM clock lead|hold|own|slvt|router|worst|tns|Design area|cells total)' \
+	@grep -h -E '^(floorplan|scan|clock|SRAM clock lead|hold|own|slvt|router|abutted|grid:|worst|tns|Design area|cells total)' \
 		$(TOP_BUILD)/logs/$*.log || true
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST)
