@@ -43,7 +43,7 @@ testbench run or flow run that covers it. Bench runs are named by their
        clock-to-output less 10% of the tile's FF insertion less the tile-pin skew,
        so the tile pads its own inputs. The same rule sets the other input
        budgets.
-     - tile constraints (``doc/budgets.rst``), ``make check-flat-timing`` (hold at FF on every hop, +69 ps at least)
+     - tile constraints (``doc/budgets.rst``), ``make check-flat-timing`` (hold at FF on every hop, +65 ps at least)
    * - 4
      - 52% cannot hold as the top's own cells over its free area in a 3:1 block
        (21% at best).
@@ -57,7 +57,7 @@ testbench run or flow run that covers it. Bench runs are named by their
      - medium
      - The SRAM clock pins hang on the register tree at an early tap, and the
        tiles pad their own inputs.
-     - ``make check-cells`` after routing (tile 4.75%, top 6.79%)
+     - ``make check-cells`` after routing (tile 4.75%, top 6.75%)
    * - 6
      - Counted from the end of the error capture, the update figure hides a slow
        monitor, a large skip and a short stream that never ends.

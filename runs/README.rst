@@ -100,3 +100,12 @@ The record of each run is in the file named in the last column.
      - n/a
      - n/a
      - ``bench-first.rst``
+   * - top, grid and abutted nets
+     - GDS, sign-off parts
+     - +77.5 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 14 edges short of tracks
+     - 0
+     - 3,537.5
+     - ``top-backend.rst``
