@@ -109,3 +109,21 @@ The record of each run is in the file named in the last column.
      - 0
      - 3,537.5
      - ``top-backend.rst``
+   * - both, full sign-off at 5cef927
+     - sign-off
+     - tile +33.7, top +77.5
+     - 0
+     - tile +5.3, top +7.1
+     - 0 (tile), 14 edges short of tracks (top)
+     - 0
+     - tile 2,039.5, top 3,537.5
+     - ``signoff/assens_tile.txt``, ``signoff/assens_tx.txt``
+   * - both, ``make signoff`` from a clean checkout
+     - sign-off and own checks
+     - as above
+     - 0
+     - as above
+     - as above
+     - 0
+     - as above
+     - ``make-signoff.rst``
