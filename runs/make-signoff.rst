@@ -25,5 +25,5 @@ The rebuilt layout gave the same figures as the working build, so the flow
 repeats from committed files. The top's ``record`` check failed because that
 clone still held the figures of the top's first full run in
 ``runs/signoff.csv``. The run on the same layout in the working build was
-recorded afterwards (commit aa08a8e) and gives SIGNOFF PASS with 29 checks,
-``record`` included as written. The aspect stays in ``signoff/pending``.
+recorded afterwards (commit aa08a8e) and gives SIGNOFF PASS with 29 checks, the
+figures written to ``runs/signoff.csv`` in that run. The aspect stays in ``signoff/pending``.
