@@ -10,6 +10,26 @@ SIGNOFF ?= signoff
 build:
 	@mkdir -p build
 
+# Content stamps
+# A rule that lists $(call content,FILE) is redone when the content of FILE
+# changes, not its date. The stamp holds the file's digest and is rewritten
+# only when the digest changes, so an output that a stage writes again unchanged
+# redoes nothing after it. Rules that use stamps must be explicit or static
+# pattern rules, because make uses a pattern rule only once in a chain.
+STAMPS ?= build/stamps
+content = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: % stamp-always
+	@mkdir -p $(@D)
+	@digest=$$(sha256sum < $< | cut -d' ' -f1); \
+	[ -f $@ ] && [ "$$(cat $@)" = "$$digest" ] || echo "$$digest" > $@
+
+.PHONY: stamp-always
+stamp-always:
+
+# Keep stamps and the stages between them
+.SECONDARY:
+
 include tools/synth.mk
 include tools/pnr.mk
 -include tools/eqcheck.mk
@@ -68,7 +88,7 @@ check-layout-bad: build
 	echo "check-layout-bad: every check failed as it must"
 
 # Layout picture of the README, committed with this generator
-doc/figures/assens_tx_routed.png: build/top/final/assens_tx.def flow/top/picture_routed.tcl
+doc/figures/assens_tx_routed.png: $(call content,build/top/final/assens_tx.def flow/top/picture_routed.tcl)
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -exit -no_splash flow/top/picture_routed.tcl
 
 .PHONY: picture

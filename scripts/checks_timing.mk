@@ -23,6 +23,17 @@ TIMING_TILE_LIBS = $(foreach corner,$(VIEW_CORNERS),$(TIMING_TILE_LIB_DIR)/assen
 TIMING_TOP_INPUTS = $(TIMING_TOP_DIR)/assens_tx.v $(TIMING_TOP_DIR)/assens_tx.spef
 TIMING_BLOCK_SDC = $(foreach mode,$(TIMING_MODES),constraints/assens_tx.$(mode).sdc)
 
+TIMING_COMMON = $(TIMING_SCRIPTS)/common.tcl $(wildcard flow/common/*.tcl)
+
+# Runs, one mode and corner or one view corner each
+TIMING_FLAT_RUNS = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_BUILD)/flat_$(mode)_$(corner)/summary.tsv))
+TIMING_MODEL_RUNS = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_BUILD)/model_$(mode)_$(corner)/summary.tsv))
+TIMING_BLOCK_RUNS = $(TIMING_FLAT_RUNS) $(TIMING_MODEL_RUNS)
+TIMING_VIEW_LAYOUT_RUNS = $(foreach corner,$(VIEW_CORNERS),$(TIMING_BUILD)/tile_layout_$(corner)/ports.tsv)
+TIMING_VIEW_MODEL_RUNS = $(foreach corner,$(VIEW_CORNERS),$(TIMING_BUILD)/tile_model_$(corner)/ports.tsv)
+TIMING_VIEW_RUNS = $(TIMING_VIEW_LAYOUT_RUNS) $(TIMING_VIEW_MODEL_RUNS)
+TIMING_LAYOUT_RUNS = $(TIMING_BUILD)/layout/tile.tsv $(TIMING_BUILD)/layout/top.tsv
+
 export TIMING_BUILD TIMING_MODES TIMING_CORNERS VIEW_CORNERS
 
 # Stop early, with a verdict, where an input is missing
@@ -32,7 +43,8 @@ define timing_require
 endef
 
 # Block timing, flat or on the tile models, one mode and corner a session
-$(TIMING_BUILD)/flat_%/summary.tsv: $(TIMING_TOP_INPUTS) $(TIMING_TILE_INPUTS) $(TIMING_BLOCK_SDC) $(TIMING_SCRIPTS)/block_timing.tcl
+$(TIMING_FLAT_RUNS): $(TIMING_BUILD)/flat_%/summary.tsv: \
+		$(call content,$(TIMING_TOP_INPUTS) $(TIMING_TILE_INPUTS) $(TIMING_BLOCK_SDC) $(TIMING_SCRIPTS)/block_timing.tcl $(TIMING_COMMON))
 	@mkdir -p $(@D)
 	@echo "flat timing $*, log in $(@D)/log.txt"
 	@TIMING_CORNER=$(lastword $(subst _, ,$*)) BLOCK_VIEW=flat BLOCK_SDC=constraints/assens_tx.$(firstword $(subst _, ,$*)).sdc \
@@ -41,7 +53,8 @@ $(TIMING_BUILD)/flat_%/summary.tsv: $(TIMING_TOP_INPUTS) $(TIMING_TILE_INPUTS) $
 		$(TIMING_STA) $(TIMING_SCRIPTS)/block_timing.tcl > $(@D)/log.txt 2>&1 || { grep -v '^Warning' $(@D)/log.txt | tail -n 20; exit 1; }
 	@grep -E '^[0-9:]+ (flat|hop|wrap|clock)' $(@D)/log.txt
 
-$(TIMING_BUILD)/model_%/summary.tsv: $(TIMING_TOP_INPUTS) $(TIMING_TILE_LIBS) $(TIMING_BLOCK_SDC) $(TIMING_SCRIPTS)/block_timing.tcl
+$(TIMING_MODEL_RUNS): $(TIMING_BUILD)/model_%/summary.tsv: \
+		$(call content,$(TIMING_TOP_INPUTS) $(TIMING_TILE_LIBS) $(TIMING_BLOCK_SDC) $(TIMING_SCRIPTS)/block_timing.tcl $(TIMING_COMMON))
 	@mkdir -p $(@D)
 	@echo "timing on the tile models $*, log in $(@D)/log.txt"
 	@TIMING_CORNER=$(lastword $(subst _, ,$*)) BLOCK_VIEW=model BLOCK_SDC=constraints/assens_tx.$(firstword $(subst _, ,$*)).sdc \
@@ -51,14 +64,16 @@ $(TIMING_BUILD)/model_%/summary.tsv: $(TIMING_TOP_INPUTS) $(TIMING_TILE_LIBS) $(
 	@grep -E '^[0-9:]+ model (setup|hold)' $(@D)/log.txt
 
 # Tile port slacks from the layout and from each view
-$(TIMING_BUILD)/tile_layout_%/ports.tsv: $(TIMING_TILE_INPUTS) $(TIMING_TILE_SDC) $(TIMING_SCRIPTS)/tile_views.tcl
+$(TIMING_VIEW_LAYOUT_RUNS): $(TIMING_BUILD)/tile_layout_%/ports.tsv: \
+		$(call content,$(TIMING_TILE_INPUTS) $(TIMING_TILE_SDC) $(TIMING_SCRIPTS)/tile_views.tcl $(TIMING_COMMON))
 	@mkdir -p $(@D)
 	@TIMING_CORNER=$* VIEW_SIDE=layout TILE_SDC=$(TIMING_TILE_SDC) TILE_NETLIST=$(TIMING_TILE_DIR)/assens_tile.v \
 		TILE_SPEF=$(TIMING_TILE_DIR)/assens_tile.spef TIMING_OUT=$(@D) \
 		$(TIMING_STA) $(TIMING_SCRIPTS)/tile_views.tcl > $(@D)/log.txt 2>&1 || { grep -v '^Warning' $(@D)/log.txt | tail -n 20; exit 1; }
 	@grep -E '^[0-9:]+ wrote' $(@D)/log.txt
 
-$(TIMING_BUILD)/tile_model_%/ports.tsv: $(TIMING_TILE_LIBS) $(TIMING_TILE_DIR)/assens_tile.v $(TIMING_TILE_SDC) $(TIMING_SCRIPTS)/tile_views.tcl
+$(TIMING_VIEW_MODEL_RUNS): $(TIMING_BUILD)/tile_model_%/ports.tsv: \
+		$(call content,$(TIMING_TILE_LIBS) $(TIMING_TILE_DIR)/assens_tile.v $(TIMING_TILE_SDC) $(TIMING_SCRIPTS)/tile_views.tcl $(TIMING_COMMON))
 	@mkdir -p $(@D)
 	@TIMING_CORNER=$* VIEW_SIDE=model TILE_SDC=$(TIMING_TILE_SDC) TILE_NETLIST=$(TIMING_TILE_DIR)/assens_tile.v \
 		TILE_LIB=$(TIMING_TILE_LIB_DIR)/assens_tile_$*.lib TIMING_OUT=$(@D) \
@@ -66,28 +81,26 @@ $(TIMING_BUILD)/tile_model_%/ports.tsv: $(TIMING_TILE_LIBS) $(TIMING_TILE_DIR)/a
 	@grep -E '^[0-9:]+ wrote' $(@D)/log.txt
 
 # The tile's own clock tree, timed as its flow does
-$(TIMING_BUILD)/tile_clock_SS/clock.tsv: $(TIMING_TILE_INPUTS) $(TIMING_TILE_SDC) $(TIMING_SCRIPTS)/tile_clock.tcl
+$(TIMING_BUILD)/tile_clock_SS/clock.tsv: $(call content,$(TIMING_TILE_INPUTS) $(TIMING_TILE_SDC) $(TIMING_SCRIPTS)/tile_clock.tcl $(TIMING_COMMON))
 	@mkdir -p $(@D)
 	@TIMING_CORNER=SS TILE_SDC=$(TIMING_TILE_SDC) TILE_NETLIST=$(TIMING_TILE_DIR)/assens_tile.v \
 		TILE_SPEF=$(TIMING_TILE_DIR)/assens_tile.spef TIMING_OUT=$(@D) \
 		$(TIMING_STA) $(TIMING_SCRIPTS)/tile_clock.tcl > $(@D)/log.txt 2>&1 || { grep -v '^Warning' $(@D)/log.txt | tail -n 20; exit 1; }
 
 # Cell mix, areas and channels of each level
-$(TIMING_BUILD)/layout/tile.tsv: $(TIMING_TILE_DIR)/assens_tile.def $(TIMING_TILE_SYNTH) $(TIMING_SCRIPTS)/layout_figures.tcl
+$(TIMING_BUILD)/layout/tile.tsv: \
+		$(call content,$(TIMING_TILE_DIR)/assens_tile.def $(TIMING_TILE_SYNTH) $(TIMING_SCRIPTS)/layout_figures.tcl $(TIMING_COMMON))
 	@mkdir -p $(@D)
-	@LAYOUT_LEVEL=tile LAYOUT_DEF=$< SYNTH_NETLIST=$(TIMING_TILE_SYNTH) FIGURES_OUT=$@ \
+	@LAYOUT_LEVEL=tile LAYOUT_DEF=$(TIMING_TILE_DIR)/assens_tile.def SYNTH_NETLIST=$(TIMING_TILE_SYNTH) FIGURES_OUT=$@ \
 		$(TIMING_OPENROAD) $(TIMING_SCRIPTS)/layout_figures.tcl > $(@D)/tile.log 2>&1 || { tail -n 20 $(@D)/tile.log; exit 1; }
 
-$(TIMING_BUILD)/layout/top.tsv: $(TIMING_TOP_DIR)/assens_tx.def $(TIMING_TOP_SYNTH) $(TIMING_TILE_DIR)/assens_tile.lef $(TIMING_SCRIPTS)/layout_figures.tcl
+$(TIMING_BUILD)/layout/top.tsv: $(call content,$(TIMING_TOP_DIR)/assens_tx.def $(TIMING_TOP_SYNTH) \
+		$(TIMING_TILE_DIR)/assens_tile.lef $(TIMING_SCRIPTS)/layout_figures.tcl $(TIMING_COMMON))
 	@mkdir -p $(@D)
-	@LAYOUT_LEVEL=top LAYOUT_DEF=$< SYNTH_NETLIST=$(TIMING_TOP_SYNTH) TILE_LEF=$(TIMING_TILE_DIR)/assens_tile.lef FIGURES_OUT=$@ \
+	@LAYOUT_LEVEL=top LAYOUT_DEF=$(TIMING_TOP_DIR)/assens_tx.def SYNTH_NETLIST=$(TIMING_TOP_SYNTH) TILE_LEF=$(TIMING_TILE_DIR)/assens_tile.lef FIGURES_OUT=$@ \
 		$(TIMING_OPENROAD) $(TIMING_SCRIPTS)/layout_figures.tcl > $(@D)/top.log 2>&1 || { tail -n 20 $(@D)/top.log; exit 1; }
 
 # Checks
-TIMING_BLOCK_RUNS = $(foreach view,flat model,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_BUILD)/$(view)_$(mode)_$(corner)/summary.tsv)))
-TIMING_VIEW_RUNS = $(foreach side,layout model,$(foreach corner,$(VIEW_CORNERS),$(TIMING_BUILD)/tile_$(side)_$(corner)/ports.tsv))
-TIMING_LAYOUT_RUNS = $(TIMING_BUILD)/layout/tile.tsv $(TIMING_BUILD)/layout/top.tsv
-
 .PHONY: check-timing check-flat-timing check-views check-clock check-cells check-utilization \
 	timing-inputs-flat timing-inputs-views timing-inputs-clock timing-inputs-layout
 check-timing: check-views check-clock check-cells check-utilization check-flat-timing
