@@ -32,7 +32,7 @@ EQCHECK_LIBS = $(foreach vt,$(EQCHECK_VT), \
 # Take the netlist from the last layout stage
 # The empty recipe makes make look at the file again after the stage has
 # run, so the copy below is not left stale.
-$(EQCHECK_TILE_NETLIST): $(EQCHECK_TILE_LAST_STAGE) ;
+$(EQCHECK_TILE_NETLIST): $(call content,$(EQCHECK_TILE_LAST_STAGE)) ;
 
 # Synthesize again and keep the stage files as hints
 # The prover believes nothing in the hints, so a netlist that differs from
@@ -40,8 +40,8 @@ $(EQCHECK_TILE_NETLIST): $(EQCHECK_TILE_LAST_STAGE) ;
 EQCHECK_SYNTH_DIR = $(EQCHECK_DIR)/synth
 EQCHECK_SYNTH_SOURCES = rtl/assens_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv)
 
-$(EQCHECK_SYNTH_DIR)/synth.v: $(EQCHECK_SYNTH_SOURCES) constraints/assens_tile.func.sdc tools/synth.tcl tools/eqcheck_synth.tcl \
-		| $(TILE_NETLIST)
+$(EQCHECK_SYNTH_DIR)/synth.v: $(call content,$(EQCHECK_SYNTH_SOURCES) constraints/assens_tile.func.sdc tools/synth.tcl \
+		tools/eqcheck_synth.tcl) | $(TILE_NETLIST)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(EQCHECK_SYNTH_SOURCES) > $(@D)/files.txt
 	@echo "eqcheck hints: synthesis of assens_tile, log in $(@D)/synth.log"
@@ -51,14 +51,15 @@ $(EQCHECK_SYNTH_DIR)/synth.v: $(EQCHECK_SYNTH_SOURCES) constraints/assens_tile.f
 	@cmp -s $@ $(TILE_NETLIST) && echo "eqcheck hints: netlist matches $(TILE_NETLIST)" \
 		|| echo "eqcheck hints: netlist differs from $(TILE_NETLIST), so the hints may guide less"
 
-%/in/stages/hints.lec: $(EQCHECK_SYNTH_DIR)/synth.v
+$(EQCHECK_TILE_DIR)/in/stages/hints.lec $(EQCHECK_FAULT_DIR)/in/stages/hints.lec: %/in/stages/hints.lec: \
+		$(call content,$(EQCHECK_SYNTH_DIR)/synth.v)
 	@rm -rf $(@D)
 	@mkdir -p $(dir $(@D))
 	@cp -r $(EQCHECK_SYNTH_DIR)/stages $(@D)
 
 # Write the reference without scan_out
 # scan_out is tied low in the RTL and carries the chains in the layout.
-$(EQCHECK_TILE_DIR)/in/ref.v: $(EQCHECK_TILE_SOURCES) tools/eqcheck.mk
+$(EQCHECK_TILE_DIR)/in/ref.v: $(call content,$(EQCHECK_TILE_SOURCES) tools/eqcheck.mk)
 	@mkdir -p $(@D)
 	@echo "eqcheck reference of assens_tile"
 	@$(EQCHECK_REF_TOOL) ref --top assens_tile --threads $(EQCHECK_THREADS) \
@@ -69,16 +70,16 @@ $(EQCHECK_TILE_DIR)/in/ref.v: $(EQCHECK_TILE_SOURCES) tools/eqcheck.mk
 		| sed 's/^/eqcheck reference finding: /' || true
 
 # Copy the netlist with scan_out as a wire
-$(EQCHECK_TILE_DIR)/in/net.v: $(EQCHECK_TILE_NETLIST) tools/eqcheck_netlist.sh
-	@tools/eqcheck_netlist.sh $< $@ scan_out
+$(EQCHECK_TILE_DIR)/in/net.v: $(call content,$(EQCHECK_TILE_NETLIST) tools/eqcheck_netlist.sh)
+	@tools/eqcheck_netlist.sh $(EQCHECK_TILE_NETLIST) $@ scan_out
 
-$(EQCHECK_FAULT_DIR)/in/net.v: $(EQCHECK_TILE_NETLIST) tools/eqcheck_netlist.sh
-	@tools/eqcheck_netlist.sh $< $@ scan_out $(EQCHECK_FAULT_CELL)
+$(EQCHECK_FAULT_DIR)/in/net.v: $(call content,$(EQCHECK_TILE_NETLIST) tools/eqcheck_netlist.sh)
+	@tools/eqcheck_netlist.sh $(EQCHECK_TILE_NETLIST) $@ scan_out $(EQCHECK_FAULT_CELL)
 
-$(EQCHECK_FAULT_DIR)/in/ref.v: $(EQCHECK_TILE_DIR)/in/ref.v
+$(EQCHECK_FAULT_DIR)/in/ref.v: $(call content,$(EQCHECK_TILE_DIR)/in/ref.v)
 	@mkdir -p $(@D)
-	@cp $< $@
-	@cp $<.boxes $@.boxes
+	@cp $(EQCHECK_TILE_DIR)/in/ref.v $@
+	@cp $(EQCHECK_TILE_DIR)/in/ref.v.boxes $@.boxes
 
 empty :=
 space := $(empty) $(empty)

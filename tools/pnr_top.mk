@@ -14,50 +14,54 @@ TOP_BUILD ?= build/top
 TOP_NETLIST ?= build/assens_tx/synth.v
 TOP_SDC ?= constraints/assens_tx.func.sdc
 TOP_FINAL = $(TOP_BUILD)/final
-TOP_SCRIPTS = flow/top/settings.tcl flow/top/clock.tcl flow/top/repair.tcl flow/top/scan.tcl flow/common/platform.tcl
+TOP_SCRIPTS = flow/top/settings.tcl flow/top/clock.tcl flow/top/repair.tcl flow/top/scan.tcl $(wildcard flow/common/*.tcl)
+TOP_STAGES = 1_floorplan 2_pins 3_taps 4_grid 5_scan 6_global_place 7_stitch 8_repair 9_detail_place \
+	10_clock_tree 11_repair_timing 12_global_route 13_detail_route 14_finish
 
-# The clock tree and later stages read the tile's final abstract and views
+# Every stage reads the tile's final abstract and the clock tree and later
+# stages its views
 TILE_FINAL_VIEWS = $(TILE_BUILD)/final/assens_tile.lef $(TILE_BUILD)/final/assens_tile_SS.lib \
 	$(TILE_BUILD)/final/assens_tile_FF.lib
 
 export TOP_BUILD TOP_NETLIST TOP_SDC TOP_CTS_ARGS
 
-$(TOP_BUILD)/%.odb: flow/top/%.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+$(TOP_STAGES:%=$(TOP_BUILD)/%.odb): $(TOP_BUILD)/%.odb: $(call content,flow/top/%.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TILE_FINAL_VIEWS))
 	@mkdir -p $(TOP_BUILD)/logs
 	@echo "top layout stage $*, log in $(TOP_BUILD)/logs/$*.log"
 	@/usr/bin/time -f "top stage $* wall %e s, peak %M kB" -o $(TOP_BUILD)/logs/$*.time \
-		$(PNR_TOOL) $(PNR_FLAGS) -log $(TOP_BUILD)/logs/$*.log $< > /dev/null 2>&1 \
+		$(PNR_TOOL) $(PNR_FLAGS) -log $(TOP_BUILD)/logs/$*.log flow/top/$*.tcl > /dev/null 2>&1 \
 		|| { tail -n 30 $(TOP_BUILD)/logs/$*.log; exit 1; }
 	@cat $(TOP_BUILD)/logs/$*.time
 	@grep -h -E '^(floorplan|scan|clock|SRAM clock lead|hold|own|slvt|router|abutted|grid:|worst|tns|Design area|cells total)' \
 		$(TOP_BUILD)/logs/$*.log || true
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_NETLIST)
-$(TOP_BUILD)/2_pins.odb: $(TOP_BUILD)/1_floorplan.odb
-$(TOP_BUILD)/3_taps.odb: $(TOP_BUILD)/2_pins.odb
-$(TOP_BUILD)/4_grid.odb: $(TOP_BUILD)/3_taps.odb
-$(TOP_BUILD)/5_scan.odb: $(TOP_BUILD)/4_grid.odb
-$(TOP_BUILD)/6_global_place.odb: $(TOP_BUILD)/5_scan.odb
-$(TOP_BUILD)/7_stitch.odb: $(TOP_BUILD)/6_global_place.odb
-$(TOP_BUILD)/8_repair.odb: $(TOP_BUILD)/7_stitch.odb
-$(TOP_BUILD)/9_detail_place.odb: $(TOP_BUILD)/8_repair.odb
-$(TOP_BUILD)/10_clock_tree.odb: $(TOP_BUILD)/9_detail_place.odb $(TILE_FINAL_VIEWS)
-$(TOP_BUILD)/11_repair_timing.odb: $(TOP_BUILD)/10_clock_tree.odb
-$(TOP_BUILD)/12_global_route.odb: $(TOP_BUILD)/11_repair_timing.odb
-$(TOP_BUILD)/13_detail_route.odb: $(TOP_BUILD)/12_global_route.odb
-$(TOP_BUILD)/14_finish.odb: $(TOP_BUILD)/13_detail_route.odb
+$(TOP_BUILD)/1_floorplan.odb: $(call content,$(TOP_NETLIST))
+$(TOP_BUILD)/2_pins.odb: $(call content,$(TOP_BUILD)/1_floorplan.odb)
+$(TOP_BUILD)/3_taps.odb: $(call content,$(TOP_BUILD)/2_pins.odb)
+$(TOP_BUILD)/4_grid.odb: $(call content,$(TOP_BUILD)/3_taps.odb)
+$(TOP_BUILD)/5_scan.odb: $(call content,$(TOP_BUILD)/4_grid.odb)
+$(TOP_BUILD)/6_global_place.odb: $(call content,$(TOP_BUILD)/5_scan.odb)
+$(TOP_BUILD)/7_stitch.odb: $(call content,$(TOP_BUILD)/6_global_place.odb)
+$(TOP_BUILD)/8_repair.odb: $(call content,$(TOP_BUILD)/7_stitch.odb)
+$(TOP_BUILD)/9_detail_place.odb: $(call content,$(TOP_BUILD)/8_repair.odb)
+$(TOP_BUILD)/10_clock_tree.odb: $(call content,$(TOP_BUILD)/9_detail_place.odb)
+$(TOP_BUILD)/11_repair_timing.odb: $(call content,$(TOP_BUILD)/10_clock_tree.odb)
+$(TOP_BUILD)/12_global_route.odb: $(call content,$(TOP_BUILD)/11_repair_timing.odb)
+$(TOP_BUILD)/13_detail_route.odb: $(call content,$(TOP_BUILD)/12_global_route.odb)
+$(TOP_BUILD)/14_finish.odb: $(call content,$(TOP_BUILD)/13_detail_route.odb)
 
 # The placed stage also writes a DEF and a netlist, the finish the final
 # DEF, netlist and SPEF
-$(TOP_BUILD)/assens_tx.def: $(TOP_BUILD)/9_detail_place.odb
-$(TOP_FINAL)/assens_tx.def $(TOP_FINAL)/assens_tx.v $(TOP_FINAL)/assens_tx.spef: $(TOP_BUILD)/14_finish.odb
+$(TOP_BUILD)/assens_tx.def $(TOP_BUILD)/assens_tx.placed.v: $(call content,$(TOP_BUILD)/9_detail_place.odb) ;
+$(TOP_FINAL)/assens_tx.def $(TOP_FINAL)/assens_tx.v $(TOP_FINAL)/assens_tx.spef: $(call content,$(TOP_BUILD)/14_finish.odb) ;
 
 # Stream the final DEF with the cells' and the tiles' layouts. The kit ships
 # no layout of its fakeram macros, which stay empty cells.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-$(TOP_FINAL)/assens_tx.gds: $(TOP_FINAL)/assens_tx.def $(TOP_BUILD)/14_finish.odb $(TILE_BUILD)/final/assens_tile.gds flow/top/stream.py
+$(TOP_FINAL)/assens_tx.gds: $(call content,$(TOP_FINAL)/assens_tx.def $(TILE_BUILD)/final/assens_tile.gds \
+		$(TILE_BUILD)/final/assens_tile.lef flow/top/stream.py)
 	@echo "top stream-out, log in $(TOP_BUILD)/logs/stream.log"
-	@$(STREAM_TOOL) flow/top/stream.py $< $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top assens_tx \
+	@$(STREAM_TOOL) flow/top/stream.py $(TOP_FINAL)/assens_tx.def $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top assens_tx \
 		--allow-empty 'fakeram_.*' \
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -66,13 +70,15 @@ $(TOP_FINAL)/assens_tx.gds: $(TOP_FINAL)/assens_tx.def $(TOP_BUILD)/14_finish.od
 		> $(TOP_BUILD)/logs/stream.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/stream.log; exit 1; }
 	@grep -h -E '^(cells|blocks|wrote)' $(TOP_BUILD)/logs/stream.log
 
-$(TOP_BUILD)/top_placed.png: $(TOP_BUILD)/assens_tx.def flow/top/picture.tcl
+$(TOP_BUILD)/top_placed.png: $(call content,$(TOP_BUILD)/assens_tx.def flow/top/picture.tcl)
 	@echo "picture of the placed top"
 	@QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash flow/top/picture.tcl \
 		> $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/picture.log; exit 1; }
 
 # Final clock and slack, each corner in a session of its own
-$(TOP_BUILD)/reports/final_setup_%.rpt: $(TOP_FINAL)/assens_tx.spef $(TOP_BUILD)/14_finish.odb flow/top/report_clock.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+$(foreach corner,SS FF,$(TOP_BUILD)/reports/final_setup_$(corner).rpt): $(TOP_BUILD)/reports/final_setup_%.rpt: \
+		$(call content,$(TOP_FINAL)/assens_tx.spef $(TOP_BUILD)/14_finish.odb flow/top/report_clock.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
+		$(TILE_FINAL_VIEWS))
 	@echo "top clock and timing at $*, log in $(TOP_BUILD)/logs/report_clock_$*.log"
 	@REPORT_CORNER=$* $(PNR_TOOL) $(PNR_FLAGS) -log $(TOP_BUILD)/logs/report_clock_$*.log flow/top/report_clock.tcl \
 		> /dev/null 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/report_clock_$*.log; exit 1; }

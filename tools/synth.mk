@@ -12,17 +12,17 @@ SYNTH_FILES_assens_tx = $(SYNTH_FILES_assens_tile) $(wildcard $(SYNTH_RTL)/top/*
 
 define synth_recipe
 	@mkdir -p $(@D)
-	@printf '%s\n' $(filter %.sv,$^) > $(@D)/files.txt
+	@printf '%s\n' $(SYNTH_FILES_$(notdir $(@D))) > $(@D)/files.txt
 	@echo "synthesis of $(notdir $(@D)), log in $(@D)/synth.log"
 	@SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(notdir $(@D)) $(@D)/files.txt $(@D) $(SYNTH_VT) \
 		> $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/summary.txt
 endef
 
-$(SYNTH_BUILD)/assens_tile/synth.v: $(SYNTH_FILES_assens_tile) constraints/assens_tile.func.sdc $(SYNTH_SCRIPT)
+$(SYNTH_BUILD)/assens_tile/synth.v: $(call content,$(SYNTH_FILES_assens_tile) constraints/assens_tile.func.sdc $(SYNTH_SCRIPT))
 	$(synth_recipe)
 
-$(SYNTH_BUILD)/assens_tx/synth.v: $(SYNTH_FILES_assens_tx) constraints/assens_tx.func.sdc $(SYNTH_SCRIPT)
+$(SYNTH_BUILD)/assens_tx/synth.v: $(call content,$(SYNTH_FILES_assens_tx) constraints/assens_tx.func.sdc $(SYNTH_SCRIPT))
 	$(synth_recipe)
 
 .PHONY: synth synth-assens_tile synth-assens_tx
