@@ -365,9 +365,25 @@ each pin edge faces a channel of 8.64 um.
 
 With unturned macros 42.0 um tall in one row, the strip can be no lower than
 42.0 um plus the logic band. The row of tiles fixes the width, so the block is
-2.53:1 against the plan's 3:1, and this is listed as a miss. The top's
-utilization is its own cells and SRAMs over its placement region, which is the
-core less the tiles:
+2.53:1 against the required 3:1, and this is listed as a miss. The outlines
+below are derived from the same tile, macros and own cell area (2,238.8 um2 at
+synthesis), with heights in steps of 2.16 um and widths in steps of 0.432 um.
+
+========================================= ========= ========= ====== ===========
+Outline                                   Width um  Height um Aspect Utilization
+========================================= ========= ========= ====== ===========
+Built: end channels 8.64 um, band 5.52 um 328.32    129.60    2.53   47.3%
+End channels at the 10 um limit           330.91    129.60    2.55   46.5%
+No logic band, strip of the macros only   328.32    125.28    2.62   51.3%
+3:1 at the lowest height                  375.84    125.28    3.00   38.0%
+========================================= ========= ========= ====== ===========
+
+No outline meets both targets. At 3:1 the top falls to 38%, and the outline
+nearest 52% is 2.62:1. The built outline keeps the logic band, which holds the
+stream registers above their tiles and the buses along the row.
+
+The top's utilization is its own cells and SRAMs over its placement region,
+which is the core less the tiles:
 
 .. code-block:: text
 
