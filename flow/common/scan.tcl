@@ -59,6 +59,7 @@ proc drop_dead_logic {net} {
 
 # Replace every flop by its scan twin and wire SE to the enable port. The
 # ASAP7 scan flop has QN only, so a flop with Q gets an inverter behind it.
+# Blocks are passed over, because the database marks them sequential too.
 proc scan_swap_flops {enable_port inverter_master} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -69,7 +70,7 @@ proc scan_swap_flops {enable_port inverter_master} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
-    if {![$master isSequential] || [string match ICG* $master_name]} {
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* $master_name]} {
       continue
     }
     set twin [scan_twin $master_name]
@@ -155,11 +156,57 @@ proc snake_order {flops band downward} {
   return $order
 }
 
+# Move the last flop of an order that may end a chain to its end, and
+# return the new order, or nothing where no flop may. The last flop must
+# drive no port, so that the scan output port gets a net of its own, and
+# must not be one of the barred flops.
+proc scan_chain_end {order {barred {}}} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $order $index]
+    set qn_net [[$flop findITerm QN] getNet]
+    if {$flop ni $barred && ($qn_net eq "NULL" || [llength [$qn_net getBTerms]] == 0)} {
+      return [concat [lreplace $order $index $index] [list $flop]]
+    }
+  }
+  return {}
+}
+
+# Chain the flops in order from the input port through every SI pin to the
+# output port, and list the chain in the chain file. SI of each flop takes
+# the QN net of the one before, so the shifted data inverts at every flop.
+proc scan_connect_chain {chain in_name out_name order stream} {
+  set block [ord::get_db_block]
+  set previous_net [port_net $block $in_name]
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous_net
+    set previous_net [[$flop findITerm QN] getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+      [$flop findITerm QN] connect $previous_net
+    }
+  }
+  set out_bterm [$block findBTerm $out_name]
+  set old_net [$out_bterm getNet]
+  if {$old_net ne "NULL"} {
+    $out_bterm disconnect
+    drop_dead_logic $old_net
+  }
+  $out_bterm connect $previous_net
+
+  puts $stream "chain $chain $in_name $out_name [llength $order]"
+  foreach flop $order {
+    puts $stream "  [$flop getName]"
+  }
+}
+
 # Stitch the scan flops by location into chains of equal length. Each chain
 # takes a vertical slice of the die and runs down the west half of it and
 # back up the east half, so that it starts and ends near the north edge.
-# SI of each flop takes the QN net of the one before, so the shifted data
-# inverts at every flop. The order is written to chain_file.
+# The order is written to chain_file.
 proc scan_stitch_chains {in_port out_port chain_count chain_file} {
   set block [ord::get_db_block]
   set band [expr {int(2.16 * [$block getDbUnitsPerMicron])}]
@@ -188,47 +235,11 @@ proc scan_stitch_chains {in_port out_port chain_count chain_file} {
     foreach item [lrange $slice $middle end] {
       lappend east [lindex $item 1]
     }
-    set order [concat [snake_order $west $band 1] [snake_order $east $band 0]]
-
-    # End on a flop whose output drives no port, so that the scan output
-    # port gets a net of its own.
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      set qn_net [[[lindex $order $index] findITerm QN] getNet]
-      if {$qn_net eq "NULL" || [llength [$qn_net getBTerms]] == 0} {
-        break
-      }
-    }
-    if {$index < 0} {
+    set order [scan_chain_end [concat [snake_order $west $band 1] [snake_order $east $band 0]]]
+    if {$order eq {}} {
       error "chain $chain has no flop that can drive $out_port\[$chain\]"
     }
-    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-
-    # Chain from the input port through every SI pin to the output port.
-    set previous_net [port_net $block "$in_port\[$chain\]"]
-    foreach flop $order {
-      set si [$flop findITerm SI]
-      if {[$si getNet] ne "NULL"} {
-        $si disconnect
-      }
-      $si connect $previous_net
-      set previous_net [[$flop findITerm QN] getNet]
-      if {$previous_net eq "NULL"} {
-        set previous_net [odb::dbNet_create $block "[$flop getName]_scan_qn"]
-        [$flop findITerm QN] connect $previous_net
-      }
-    }
-    set out_bterm [$block findBTerm "$out_port\[$chain\]"]
-    set old_net [$out_bterm getNet]
-    if {$old_net ne "NULL"} {
-      $out_bterm disconnect
-      drop_dead_logic $old_net
-    }
-    $out_bterm connect $previous_net
-
-    puts $stream "chain $chain $in_port\[$chain\] $out_port\[$chain\] [llength $order]"
-    foreach flop $order {
-      puts $stream "  [$flop getName]"
-    }
+    scan_connect_chain $chain "$in_port\[$chain\]" "$out_port\[$chain\]" $order $stream
     puts "scan chain $chain: [llength $order] flops, $in_port\[$chain\] to $out_port\[$chain\]"
   }
   close $stream

@@ -11,7 +11,7 @@ stage_banner "scan stitch"
 set block [ord::get_db_block]
 set async_ports {dsp_rst_n apb_rst_n}
 set by_clock [dict create]
-set sync_count 0
+set first_stages {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -22,10 +22,10 @@ foreach inst [$block getInsts] {
   }
   dict lappend by_clock $clock $inst
   if {[first_sync_stage $inst $async_ports]} {
-    incr sync_count
+    lappend first_stages $inst
   }
 }
-puts "scan flops by clock: [dict map {clock flops} $by_clock {llength $flops}], synchroniser first stages: $sync_count"
+puts "scan flops by clock: [dict map {clock flops} $by_clock {llength $flops}], synchroniser first stages: [llength $first_stages]"
 foreach clock [dict keys $by_clock] {
   if {$clock ni [dict values $scan_chains]} {
     error "flops on $clock have no chain"
@@ -35,7 +35,7 @@ foreach clock [dict keys $by_clock] {
 # Stitch one chain for each clock by location
 set stream [open $build_dir/scan_chains.txt w]
 foreach {index clock} $scan_chains {
-  stitch_top_chain $index [dict get $by_clock $clock] $async_ports $stream
+  stitch_top_chain $index [dict get $by_clock $clock] $first_stages $stream
 }
 close $stream
 
