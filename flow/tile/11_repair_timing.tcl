@@ -1,6 +1,7 @@
 # Timing repair after the clock tree
 
 source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common report.tcl]
 set_thread_count 4
 set build_dir $::env(TILE_BUILD)
 
@@ -50,14 +51,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 stage_banner "repaired timing"
-report_worst_slack -max
-report_worst_slack -min
-report_wns
-report_tns
-report_checks -path_delay max -digits 1
-report_checks -path_delay min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+report_stage_timing
 report_cell_mix
 
 write_db $build_dir/11_repair_timing.odb

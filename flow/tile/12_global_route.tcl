@@ -1,6 +1,7 @@
 # Global route
 
 source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common report.tcl]
 set_thread_count 4
 set build_dir $::env(TILE_BUILD)
 set report_dir $build_dir/reports
@@ -37,14 +38,7 @@ global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 
 stage_banner "repaired on global routes"
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_wns
-report_tns
-report_checks -path_delay max -digits 1
-report_checks -path_delay min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+report_stage_timing
 report_cell_mix
 
 write_db $build_dir/12_global_route.odb

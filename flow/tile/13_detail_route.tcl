@@ -1,6 +1,7 @@
 # Detailed route
 
 source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common report.tcl]
 set_thread_count 4
 set build_dir $::env(TILE_BUILD)
 set report_dir $build_dir/reports
@@ -24,12 +25,5 @@ stage_banner "timing on extracted wires"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/13_detail_route.spef
 read_spef $build_dir/13_detail_route.spef
-report_worst_slack -max
-report_worst_slack -min
-report_wns
-report_tns
-report_checks -path_delay max -digits 1
-report_checks -path_delay min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+report_stage_timing
 report_cell_mix

@@ -1,6 +1,7 @@
 # Detailed placement
 
 source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common report.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 set_thread_count 4
 set build_dir $::env(TILE_BUILD)
@@ -22,18 +23,9 @@ check_power_grid -net VSS
 stage_banner "scan chains"
 scan_trace_chains scan_in scan_out 2
 
-stage_banner "placed timing at SS"
 # Report area, flavors and timing on placed wires
-estimate_parasitics -placement
-report_design_area
-report_cell_mix
-report_worst_slack -max
-report_wns
-report_tns
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/placed_setup.rpt
-report_checks -path_delay max -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+stage_banner "placed timing at SS"
+report_placed_timing $report_dir/placed_setup.rpt
 
 # Write the database, the DEF for sign-off and pictures, and the abstract
 write_db $build_dir/9_detail_place.odb

@@ -1,6 +1,7 @@
 # Routed tile cell mix
 
 source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common report.tcl]
 set build_dir $::env(TILE_BUILD)
 
 read_physical_views
@@ -45,14 +46,4 @@ puts [format "slvt share %.2f%% of cells" $slvt_share]
 # Check both shares against their caps
 set slvt_limit [expr {[info exists ::env(SLVT_LIMIT)] ? $::env(SLVT_LIMIT) : 28.0}]
 set hold_limit [expr {[info exists ::env(HOLD_AREA_LIMIT)] ? $::env(HOLD_AREA_LIMIT) : 8.0}]
-set failures {}
-if {$slvt_share > $slvt_limit} {
-  lappend failures [format "SLVT share %.2f%% over %.1f%%" $slvt_share $slvt_limit]
-}
-if {$hold_share >= $hold_limit} {
-  lappend failures [format "hold cells %.2f%% of area, not under %.1f%%" $hold_share $hold_limit]
-}
-if {[llength $failures] > 0} {
-  error "tile cells: [join $failures {, }]"
-}
-puts "tile cells: within limits"
+check_cell_shares tile $slvt_share $slvt_limit $hold_share $hold_limit

@@ -1,6 +1,7 @@
 # Routed tile clock and timing at one corner
 
 source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common report.tcl]
 source [file join [file dirname [info script]] .. common clock.tcl]
 set_thread_count 4
 set build_dir $::env(TILE_BUILD)
@@ -36,17 +37,7 @@ report_clock_skew -hold
 
 # Report slack on extracted wires
 stage_banner "timing at $corner"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/final_setup_$corner.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/final_hold_$corner.rpt
-report_checks -path_delay max -digits 1
-report_checks -path_delay min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_final_timing $report_dir $corner
 
 # Hold the slow corner's tree to its window, and every corner to slack
 set failures {}
@@ -60,12 +51,7 @@ if {$corner eq "SS"} {
     lappend failures [format "register spread %.1f ps over %s" $spread $skew_limit]
   }
 }
-foreach side {max min} {
-  set slack [sta::worst_slack_cmd $side]
-  if {$slack < 0} {
-    lappend failures [format "worst %s slack %.1f ps" $side [sta::time_sta_ui $slack]]
-  }
-}
+lappend failures {*}[slack_failures]
 if {[llength $failures] > 0} {
   error "tile at $corner: [join $failures {, }]"
 }

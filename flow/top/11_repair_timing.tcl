@@ -1,6 +1,7 @@
 # Top timing repair after the clock tree
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $project_root flow common report.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 set_thread_count 4
 set report_dir $build_dir/reports
@@ -59,19 +60,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 stage_banner "repaired timing"
-report_worst_slack -max
-report_worst_slack -min
-report_wns
-report_tns
-report_tns -min
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/cts_setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/cts_hold.rpt
-report_checks -path_delay max -digits 1
-report_checks -path_delay min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+report_stage_timing $report_dir/cts
 report_cell_mix
 report_hold_share $build_dir/hold_cells.txt
 puts [format "own cell area %.1f um2 after the tree, %.1f um2 now" $start_area [own_cell_area]]

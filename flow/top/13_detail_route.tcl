@@ -1,6 +1,7 @@
 # Top detailed route
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $project_root flow common report.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 set_thread_count 4
 set report_dir $build_dir/reports
@@ -99,17 +100,5 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/13_detail_route.spef
 read_spef -corner SS $build_dir/13_detail_route.spef
 read_spef -corner FF $build_dir/13_detail_route.spef
-report_worst_slack -max
-report_worst_slack -min
-report_wns
-report_tns
-report_tns -min
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/routed_setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/routed_hold.rpt
-report_checks -path_delay max -digits 1
-report_checks -path_delay min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+report_stage_timing $report_dir/routed
 report_hold_share $build_dir/hold_cells.txt

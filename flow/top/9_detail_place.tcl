@@ -1,6 +1,7 @@
 # Top detailed placement
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $project_root flow common report.tcl]
 set_thread_count 4
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -14,16 +15,7 @@ optimize_mirroring
 check_placement -verbose
 
 stage_banner "placed timing at SS"
-estimate_parasitics -placement
-report_design_area
-report_cell_mix
-report_worst_slack -max -digits 1
-report_wns
-report_tns
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/placed_setup.rpt
-report_checks -path_delay max -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_placed_timing $report_dir/placed_setup.rpt -digits 1
 
 write_db $build_dir/9_detail_place.odb
 write_def $build_dir/assens_tx.def

@@ -1,6 +1,7 @@
 # Routed top cell mix
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $project_root flow common report.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
 read_physical_views
@@ -25,14 +26,4 @@ foreach inst [$block getInsts] {
 }
 set region [expr {double([$die dx]) * [$die dy] / $dbu / $dbu - $tile_area}]
 puts [format "utilization %.1f%% of the core less the tiles (%.1f of %.1f um2)" [expr {100.0 * $used / $region}] $used $region]
-set failures {}
-if {$slvt_share > $slvt_limit} {
-  lappend failures [format "SLVT share %.2f%% over %.1f%%" $slvt_share $slvt_limit]
-}
-if {$hold_share >= $hold_area_limit} {
-  lappend failures [format "hold cells %.2f%% of area, not under %.1f%%" $hold_share $hold_area_limit]
-}
-if {[llength $failures] > 0} {
-  error "top cells: [join $failures {, }]"
-}
-puts "top cells: within limits"
+check_cell_shares top $slvt_share $slvt_limit $hold_share $hold_area_limit

@@ -1,6 +1,7 @@
 # Routed top clock and timing at one corner
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $project_root flow common report.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 set_thread_count 4
 set final_dir $build_dir/final
@@ -80,17 +81,7 @@ report_crossing adopt [get_pins {gen_tile[*].u_tile/coef_load}]
 report_crossing hop $hop_pins
 
 stage_banner "timing at $corner"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/final_setup_$corner.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/final_hold_$corner.rpt
-report_checks -path_delay max -digits 1
-report_checks -path_delay min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_final_timing $report_dir $corner
 
 # Hold the tree to its limits at every corner, and slack to zero
 set failures {}
@@ -100,12 +91,7 @@ if {$insertion > $insertion_limit} {
 if {$skew > $skew_limit} {
   lappend failures [format "skew %.1f ps over %.0f" $skew $skew_limit]
 }
-foreach side {max min} {
-  set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-  if {$slack < 0} {
-    lappend failures [format "worst %s slack %.1f ps" $side $slack]
-  }
-}
+lappend failures {*}[slack_failures]
 if {[llength $failures] > 0} {
   error "top at $corner: [join $failures {, }]"
 }
