@@ -1,6 +1,7 @@
 # Timing repair after the clock tree
 
 source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common steps.tcl]
 source [file join [file dirname [info script]] .. common report.tcl]
 set_thread_count 4
 set build_dir $::env(TILE_BUILD)
@@ -26,18 +27,9 @@ repair_design
 repair_timing -setup -setup_margin 10
 connect_supplies
 
-# Repair hold with the scan enable at 0, then at 1 for any shift path that
-# the first pass leaves. The enable is constant in either mode, so its own
-# pins need no padding. Delay cells are allowed for hold alone, because they
-# give about twice the delay of a buffer for their area.
+# Repair hold in functional and in shift mode
 stage_banner "repair hold"
-unset_dont_use {HB*xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 6
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 6
-set_case_analysis 0 [get_ports scan_en]
-bar_cells
-connect_supplies
+repair_hold_both_modes {HB*xp67_ASAP7_75t_R} 6
 
 # Win back setup that the hold cells took
 stage_banner "repair setup again"

@@ -1,6 +1,7 @@
 # Fill and final views
 
 source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common steps.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 set_thread_count 4
 set build_dir $::env(TILE_BUILD)
@@ -9,26 +10,13 @@ file mkdir $final_dir
 
 open_stage $build_dir/13_detail_route.odb $::env(TILE_SDC)
 
-# Fill every gap in the rows, with fillers of each flavor's implant
+# Fill the rows
 stage_banner "fill"
-filler_placement [concat {*}[lmap flavor $cell_flavors {list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor}]]
-connect_supplies
-check_placement -verbose
-check_power_grid -net VDD
-check_power_grid -net VSS
+fill_rows
 
 # Trace the chains through the hold cells on the scan inputs
 stage_banner "scan chains"
 scan_trace_chains scan_in scan_out 2
 
-# Write the database and the DEF before extraction, which drops the
-# router's patches
-stage_banner "final database"
-write_db $build_dir/14_finish.odb
-write_def $final_dir/assens_tile.def
-write_verilog -remove_cells [get_lib_cells FILLER*] $final_dir/assens_tile.v
-
-# Extract for timing and the hand-off
-stage_banner "extraction"
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/assens_tile.spef
+# Write the final views and extract
+write_final_views $build_dir/14_finish.odb $final_dir assens_tile

@@ -1,6 +1,7 @@
 # Timing repair after placement
 
 source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common steps.tcl]
 set_thread_count 4
 set build_dir $::env(TILE_BUILD)
 
@@ -13,15 +14,9 @@ stage_banner "before repair"
 report_wns
 report_tns
 
-# Buffer the ports and repair slew, load and fanout. The scan enable is held
-# at 0 by case analysis, which would leave its net to every flop unbuffered,
-# so the case is lifted while its tree is built.
+# Buffer the ports and repair slew, load and fanout
 stage_banner "repair design"
-unset_case_analysis [get_ports scan_en]
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-connect_supplies
+repair_placed_design
 
 # Repair setup on the placed wires
 stage_banner "repair timing"

@@ -1,6 +1,7 @@
 # Top timing repair after the clock tree
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $project_root flow common steps.tcl]
 source [file join $project_root flow common report.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 set_thread_count 4
@@ -40,13 +41,7 @@ connect_supplies
 # flops' scan inputs
 stage_banner "repair hold"
 set before [instance_names]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
-bar_cells
-connect_supplies
+repair_hold_both_modes $hold_cells $hold_margin
 record_hold_cells $before $build_dir/hold_cells.txt
 
 # Win back setup that the hold cells took

@@ -1,6 +1,7 @@
 # Top repair after placement
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $project_root flow common steps.tcl]
 set_thread_count 4
 
 open_top_stage 7_stitch
@@ -11,14 +12,9 @@ stage_banner "before repair"
 report_wns
 report_tns
 
-# Lift the scan enable's case analysis while repairing, so that its net to
-# every flop gets a buffer tree
+# Buffer the ports and repair slew, load and fanout
 stage_banner "repair design"
-unset_case_analysis [get_ports scan_en]
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-connect_supplies
+repair_placed_design
 
 # Hold the port buffers while repairing setup, which removes buffers and
 # would otherwise take a few of them off and leave logic on the port
