@@ -49,26 +49,33 @@ proc read_wire_rc {} {
   source $::platform_dir/setRC.tcl
 }
 
-# Open a saved stage with the slow corner and the block's constraints.
-proc open_stage {db_file sdc_file} {
-  read_timing_views SS
+# Open a saved stage with the block's constraints, at the slow corner, or
+# at several corners each from its own views. With SS and FF, setup is
+# repaired at SS and hold at FF in the same session.
+proc open_stage {db_file sdc_file {corners {}}} {
+  if {[llength $corners] == 0} {
+    read_timing_views SS
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_timing_views $corner -corner $corner
+    }
+  }
   read_db $db_file
   read_sdc $sdc_file
   read_wire_rc
   bar_cells
 }
 
-# Open a saved stage with several corners, each from its own views. Setup
-# is repaired at SS and hold at FF in the same session.
-proc open_stage_corners {db_file sdc_file corners} {
-  define_corners {*}$corners
-  foreach corner $corners {
-    read_timing_views $corner -corner $corner
-  }
+# Open the final layout at one corner with its extracted wires, as
+# sign-off times it
+proc open_final_corner {db_file sdc_file spef_file corner} {
+  read_timing_views $corner
   read_db $db_file
   read_sdc $sdc_file
   read_wire_rc
-  bar_cells
+  set_propagated_clock [all_clocks]
+  read_spef $spef_file
 }
 
 proc stage_banner {text} {

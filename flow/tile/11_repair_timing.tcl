@@ -9,7 +9,7 @@ set build_dir $::env(TILE_BUILD)
 # Read the constraints again once the tree has wires, so that the port
 # budgets count from the registers' mean clock arrival at each corner
 set ::clock_tree_built 1
-open_stage_corners $build_dir/10_clock_tree.odb $::env(TILE_SDC) {SS FF}
+open_stage $build_dir/10_clock_tree.odb $::env(TILE_SDC) {SS FF}
 set_routing_layers -signal M2-M5 -clock M4-M5
 estimate_parasitics -placement
 read_sdc $::env(TILE_SDC)

@@ -8,7 +8,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 set ::clock_tree_built 1
-open_stage_corners $build_dir/11_repair_timing.odb $::env(TILE_SDC) {SS FF}
+open_stage $build_dir/11_repair_timing.odb $::env(TILE_SDC) {SS FF}
 set_propagated_clock [all_clocks]
 
 # Route on M2 to M5, clocks on M4 and M5

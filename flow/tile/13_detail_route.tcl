@@ -8,7 +8,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 set ::clock_tree_built 1
-open_stage_corners $build_dir/12_global_route.odb $::env(TILE_SDC) {SS FF}
+open_stage $build_dir/12_global_route.odb $::env(TILE_SDC) {SS FF}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M5 -clock M4-M5
 

@@ -12,14 +12,8 @@ set corner $::env(VIEW_CORNER)
 # the driver's delay to every arc.
 set ::block_views 1
 set ::clock_tree_built 1
-read_timing_views $corner
-read_db $build_dir/14_finish.odb
-read_sdc $::env(TILE_SDC)
-read_wire_rc
-set_propagated_clock [all_clocks]
-
-stage_banner "parasitics at $corner"
-read_spef $final_dir/assens_tile.spef
+stage_banner "layout at $corner"
+open_final_corner $build_dir/14_finish.odb $::env(TILE_SDC) $final_dir/assens_tile.spef $corner
 report_worst_slack -max
 report_worst_slack -min
 

@@ -12,12 +12,7 @@ set corner $::env(REPORT_CORNER)
 
 # Time the final layout with one corner loaded, as sign-off does
 set ::clock_tree_built 1
-read_timing_views $corner
-read_db $build_dir/14_finish.odb
-read_sdc $::env(TILE_SDC)
-read_wire_rc
-set_propagated_clock [all_clocks]
-read_spef $final_dir/assens_tile.spef
+open_final_corner $build_dir/14_finish.odb $::env(TILE_SDC) $final_dir/assens_tile.spef $corner
 
 # Report insertion, spread and skew of the tree
 stage_banner "clock tree at $corner"

@@ -15,18 +15,14 @@ set table_file $report_dir/views_${corner}_layout.tsv
 # mean arrival from, so both sides must use the port.
 set ::block_views 1
 set ::clock_tree_built 0
-read_timing_views $corner
 
 if {$side eq "layout"} {
   stage_banner "layout at $corner"
-  read_db $build_dir/14_finish.odb
-  read_sdc $::env(TILE_SDC)
-  read_wire_rc
-  set_propagated_clock [all_clocks]
-  read_spef $final_dir/assens_tile.spef
+  open_final_corner $build_dir/14_finish.odb $::env(TILE_SDC) $final_dir/assens_tile.spef $corner
 } else {
   # Wrap the view in a netlist with the tile's own ports
   stage_banner "view at $corner"
+  read_timing_views $corner
   read_liberty $final_dir/assens_tile_$corner.lib
   set names {}
   set declarations {}

@@ -11,7 +11,7 @@ file mkdir $report_dir
 # Read the constraints again once the tree has wires, so that the port
 # budgets count from the registers' mean clock arrival at each corner
 set ::clock_tree_built 1
-open_top_stage_corners 10_clock_tree
+open_top_stage 10_clock_tree {SS FF}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]

@@ -8,7 +8,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 set ::clock_tree_built 1
-open_top_stage_corners 11_repair_timing
+open_top_stage 11_repair_timing {SS FF}
 set_propagated_clock [all_clocks]
 
 # Route signals on M2 to M7 and clocks on M4 to M7. Without

@@ -8,7 +8,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 set ::clock_tree_built 1
-open_top_stage_corners 12_global_route
+open_top_stage 12_global_route {SS FF}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -157,28 +157,21 @@ proc tile_view {corner} {
   return [regsub {_SS\.lib$} $::tile_lib "_$corner.lib"]
 }
 
-# Open a saved stage. The cell libraries go first because the first one
-# read sets the units, and the SRAM views are in ns and pF. The platform
-# gives M8 and M9 no resistance, which stops drop analysis, so they take the
-# values of the extraction rules.
-proc open_top_stage {stage} {
-  read_timing_views SS
-  read_macro_timing
-  read_db $::build_dir/$stage.odb
-  read_sdc $::sdc_file
-  read_wire_rc
-  bar_cells
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
-}
-
-# Open a saved stage with setup at SS and hold at FF in one session, each
-# corner with its own cell, SRAM and tile views
-proc open_top_stage_corners {stage} {
-  define_corners SS FF
-  foreach corner {SS FF} {
-    read_timing_views $corner -corner $corner
-    read_macro_timing $corner -corner $corner
+# Open a saved stage at the slow corner, or at several corners each with
+# its own cell, SRAM and tile views. The cell libraries go first because
+# the first one read sets the units, and the SRAM views are in ns and pF.
+# The platform gives M8 and M9 no resistance, which stops drop analysis, so
+# they take the values of the extraction rules.
+proc open_top_stage {stage {corners {}}} {
+  if {[llength $corners] == 0} {
+    read_timing_views SS
+    read_macro_timing
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_timing_views $corner -corner $corner
+      read_macro_timing $corner -corner $corner
+    }
   }
   read_db $::build_dir/$stage.odb
   read_sdc $::sdc_file
