@@ -1,6 +1,7 @@
 # Tile pins
 
 source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common pins.tcl]
 set_thread_count 4
 set build_dir $::env(TILE_BUILD)
 
@@ -11,26 +12,6 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
-
-# M5 runs north-south and M4 east-west, both on a 0.048 um pitch from 0.012 um.
-set track_pitch 0.048
-set track_offset 0.012
-proc on_track {value} {
-  global track_pitch track_offset
-  return [expr {$track_offset + $track_pitch * round(($value - $track_offset) / $track_pitch)}]
-}
-
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set group {}
-    foreach port [get_ports $pattern] {
-      lappend group [get_full_name $port]
-    }
-    lappend names {*}[lsort -dictionary $group]
-  }
-  return $names
-}
 
 # Spread ports evenly over a stretch of the north or south edge
 proc spread_on_edge {names edge from to} {

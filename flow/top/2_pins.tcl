@@ -1,6 +1,7 @@
 # Top pins
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $project_root flow common pins.tcl]
 set_thread_count 4
 
 open_top_stage 1_floorplan
@@ -10,10 +11,6 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
-
-# Use the M4 and M5 tracks, on a 0.048 um pitch from 0.012 um
-set track_pitch 0.048
-set track_offset 0.012
 
 # Keep vertical pins 0.2 um clear of the M5 straps of the grid and of the
 # clock pin
@@ -111,28 +108,17 @@ foreach column $columns {
 # beside the strip, APB to the north
 stage_banner "west pins"
 set tile_top [expr {$south_channel + double([[[ord::get_db] findMaster $tile_master] getHeight]) / $dbu}]
-set west {}
-foreach pattern {
+set west [port_names {
   apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]
   apb_prdata[*] apb_pready apb_pslverr dsp_rst_n scan_en scan_in[16] scan_in[17]
   scan_out[16] scan_out[17] err_valid err_ready err_data[*]
-} {
-  set group {}
-  foreach port [get_ports $pattern] {
-    lappend group [get_full_name $port]
-  }
-  if {[llength $group] == 0} {
-    error "no port matches $pattern"
-  }
-  lappend west {*}[lsort -dictionary $group]
-}
+}]
 set top_y [expr {$die_height - $edge_margin}]
 set bottom_y [expr {$tile_top + $edge_margin}]
 set step [expr {($top_y - $bottom_y) / [llength $west]}]
 set index 0
 foreach name $west {
-  set y [expr {$top_y - ($index + 0.5) * $step}]
-  set y [expr {$track_offset + $track_pitch * round(($y - $track_offset) / $track_pitch)}]
+  set y [on_track [expr {$top_y - ($index + 0.5) * $step}]]
   place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
   incr index
 }
