@@ -1,6 +1,7 @@
 # Tile timing views against the layout
 
 source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common views.tcl]
 set_thread_count 4
 set build_dir $::env(TILE_BUILD)
 set final_dir $build_dir/final
@@ -24,28 +25,8 @@ if {$side eq "layout"} {
   stage_banner "view at $corner"
   read_timing_views $corner
   read_liberty $final_dir/assens_tile_$corner.lib
-  set names {}
-  set declarations {}
-  set netlist [open $final_dir/assens_tile.v]
-  while {[gets $netlist line] >= 0} {
-    if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
-      lappend names $name
-      lappend declarations "  $direction $range$name;"
-    }
-    if {[string match *endmodule* $line]} {
-      break
-    }
-  }
-  close $netlist
   set wrapper_file $report_dir/views_${corner}_wrapper.v
-  set wrapper [open $wrapper_file w]
-  puts $wrapper "module assens_tile_view ([join $names {, }]);"
-  puts $wrapper [join $declarations \n]
-  puts $wrapper "  assens_tile tile ("
-  puts $wrapper [join [lmap name $names {string cat "    ." $name ( $name )}] ",\n"]
-  puts $wrapper "  );"
-  puts $wrapper "endmodule"
-  close $wrapper
+  write_view_wrapper $final_dir/assens_tile.v $wrapper_file
   read_verilog $wrapper_file
   link_design assens_tile_view
   read_sdc $::env(TILE_SDC)

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join $::project_root flow common platform.tcl]
+source [file join $::project_root flow common views.tcl]
 
 set corner [setting TIMING_CORNER]
 set side [setting VIEW_SIDE]
@@ -31,31 +32,10 @@ if {$side eq "layout"} {
 } else {
   # Wrap the view in a module with the tile's own ports
   read_liberty [input_file TILE_LIB]
-  set declarations {}
-  set names {}
-  set stream [open $netlist_file]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
-      lappend names $name
-      lappend declarations "  $direction $range$name;"
-    }
-    if {[string match *endmodule* $line]} {
-      break
-    }
-  }
-  close $stream
-  if {[llength $names] == 0} {
+  set wrapper_file $out_dir/wrapper.v
+  if {[llength [write_view_wrapper $netlist_file $wrapper_file]] == 0} {
     stop "no ports found in $netlist_file"
   }
-  set wrapper_file $out_dir/wrapper.v
-  set stream [open $wrapper_file w]
-  puts $stream "module assens_tile_view ([join $names {, }]);"
-  puts $stream [join $declarations \n]
-  puts $stream "  assens_tile tile ("
-  puts $stream [join [lmap name $names {string cat "    ." $name ( $name )}] ",\n"]
-  puts $stream "  );"
-  puts $stream "endmodule"
-  close $stream
   read_verilog $wrapper_file
   link_design assens_tile_view
 }
