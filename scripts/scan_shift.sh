@@ -5,11 +5,10 @@ set -u
 level=$1
 netlist=$2
 tile_netlist=${3:-$netlist}
-simulate=${SIMULATE:-tools/simulate.sh}
 work=${CHECK_WORK:-build/checks/scan-$level}
 tile_chains=${TILE_CHAINS:-build/tile/scan_chains.txt}
 top_chains=${TOP_CHAINS:-build/top/scan_chains.txt}
-lib_dir=${CELL_LIB_DIR:-$FLOW_HOME/platforms/asap7/lib/NLDM}
+source "$(dirname "$0")/bench.sh"
 
 fail() {
   echo "SCAN FAIL: $level, $1"
@@ -54,29 +53,15 @@ done
 echo "scan: expected lengths ${plusargs[*]}"
 
 # Write cell models for the netlists
-python3 scripts/cell_models.py --lib-dir "$lib_dir" --output "$work/cells.v" "${sources[@]:1}" \
-  || fail "no cell models"
+write_cell_models "${sources[@]:1}"
 
 # Simulate the shift
 printf '%s\n' "${sources[@]}" tb/scan/scan_shift_pkg.sv "tb/scan/$bench.sv" > "$work/files.f"
-echo "scan: simulating $bench, log in $work/sim.log"
-start=$SECONDS
-"$simulate" "$bench" "$work/files.f" "$work/sim.log" "${plusargs[@]}"
-status=$?
-elapsed=$((SECONDS - start))
-grep -E '^(SCAN CHAIN|  at |scan: phase)' "$work/sim.log"
+run_bench scan "$bench" '^(SCAN CHAIN|  at |scan: phase)' 'SCAN RESULT' "${plusargs[@]}"
 
 # Sum up the measured lengths
-result=$(grep '^SCAN RESULT' "$work/sim.log")
-[ -n "$result" ] || { tail -n 20 "$work/sim.log"; fail "the simulation ended without a result (exit $status)"; }
 lengths=$(sed -nE 's/^SCAN CHAIN ([0-9]+) PASS: (phase [0-9]+, )?([0-9]+) flops.*/\3 \1/p' "$work/sim.log" | sort -n -k1,1 -k2,2 -u |
   awk '$1 != length_now { if (NR > 1) printf "%s flops (chain %s), ", length_now, list; length_now = $1; list = $2; next }
        { list = list "," $2 } END { if (NR > 0) printf "%s flops (chain %s)", length_now, list }')
-eval "$(echo "$result" | sed 's/^SCAN RESULT //')"
 summary="$chains chains in $checked chain runs, ${lengths:-no chain measured}, $bits bits shifted, $cycles cycles, ${elapsed} s"
-if [ "$status" -eq 0 ] && [ "$failures" -eq 0 ]; then
-  echo "SCAN PASS: $level, $summary"
-else
-  echo "SCAN FAIL: $level, $failures of $checked chain runs failed, $summary"
-  exit 1
-fi
+bench_verdict "SCAN PASS: $level, $summary" "SCAN FAIL: $level, $failures of $checked chain runs failed, $summary"

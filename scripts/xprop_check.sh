@@ -5,15 +5,14 @@ set -u
 level=$1
 design=$2
 tile_netlist=${3:-}
-simulate=${SIMULATE:-tools/simulate.sh}
 tile_chains=${TILE_CHAINS:-build/tile/scan_chains.txt}
-lib_dir=${CELL_LIB_DIR:-$FLOW_HOME/platforms/asap7/lib/NLDM}
 if [ "$design" = rtl ]; then
   view=rtl
 else
   view=netlist
 fi
 work=${CHECK_WORK:-build/checks/xprop-$level-$view}
+source "$(dirname "$0")/bench.sh"
 
 fail() {
   echo "XPROP FAIL: $level $view, $1"
@@ -42,8 +41,7 @@ fi
 [ "$level" = top ] && sources+=(tb/models/fakeram_256x64.sv tb/models/fakeram_32x46.sv)
 
 # Write models of the cells in use, the RTL's clock gate among them
-python3 scripts/cell_models.py --lib-dir "$lib_dir" --output "$work/cells.v" "${models[@]}" \
-  || fail "no cell models"
+write_cell_models "${models[@]}"
 
 # Give the tile bench the chain length for its scan flush
 plusargs=()
@@ -59,24 +57,11 @@ fi
 # Simulate from an unknown state
 bench=xprop_${level}_tb
 printf '%s\n' "$work/cells.v" "${sources[@]}" "tb/xprop/$bench.sv" > "$work/files.f"
-echo "xprop: simulating $bench, log in $work/sim.log"
-start=$SECONDS
-"$simulate" "$bench" "$work/files.f" "$work/sim.log" "${plusargs[@]}"
-status=$?
-elapsed=$((SECONDS - start))
-grep -E '^xprop' "$work/sim.log"
-
-result=$(grep '^XPROP RESULT' "$work/sim.log")
-[ -n "$result" ] || { tail -n 20 "$work/sim.log"; fail "the simulation ended without a result (exit $status)"; }
-eval "$(echo "$result" | sed 's/^XPROP RESULT //')"
+run_bench xprop "$bench" '^xprop' 'XPROP RESULT' "${plusargs[@]}"
 if [ "$level" = top ]; then
   summary="$cycles dsp_clk cycles checked on err_ready and the APB outputs, $dac_cycles on the DAC ports, $reads reads"
 else
   summary="$cycles dsp_clk cycles checked on the DAC outputs, $scan_cycles on scan_out after $length shift cycles"
 fi
-if [ "$status" -eq 0 ] && [ "$failures" -eq 0 ]; then
-  echo "XPROP PASS: $level $view, $summary, ${elapsed} s"
-else
-  echo "XPROP FAIL: $level $view, $failures unknown samples, $summary, ${elapsed} s"
-  exit 1
-fi
+bench_verdict "XPROP PASS: $level $view, $summary, ${elapsed} s" \
+  "XPROP FAIL: $level $view, $failures unknown samples, $summary, ${elapsed} s"
