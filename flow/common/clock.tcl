@@ -33,6 +33,17 @@ proc register_clock_arrivals {clock_name} {
   return $arrivals
 }
 
+# Report the spread of the relay registers, whose arrivals are taken from
+# those of all registers
+proc report_relay_spread {arrivals pins} {
+  set relay_arrivals {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    dict set relay_arrivals $name [dict get $arrivals $name]
+  }
+  report_arrival_spread relay $relay_arrivals
+}
+
 # Print count, mean, earliest, latest and spread of a set of arrivals
 proc report_arrival_spread {label arrivals} {
   set times [dict values $arrivals]

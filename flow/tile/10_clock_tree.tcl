@@ -57,12 +57,7 @@ report_clock_latency
 report_clock_skew
 set arrivals [register_clock_arrivals dsp_clk]
 report_arrival_spread all $arrivals
-set relay_arrivals {}
-foreach pin $relay_pins {
-  set name [get_full_name $pin]
-  dict set relay_arrivals $name [dict get $arrivals $name]
-}
-report_arrival_spread relay $relay_arrivals
+report_relay_spread $arrivals $relay_pins
 report_cell_mix
 
 write_db $build_dir/10_clock_tree.odb

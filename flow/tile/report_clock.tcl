@@ -20,12 +20,7 @@ set arrivals [register_clock_arrivals dsp_clk]
 set insertion [report_arrival_spread all $arrivals]
 set times [dict values $arrivals]
 set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-set relay_arrivals {}
-foreach pin [relay_clock_pins] {
-  set name [get_full_name $pin]
-  dict set relay_arrivals $name [dict get $arrivals $name]
-}
-report_arrival_spread relay $relay_arrivals
+report_relay_spread $arrivals [relay_clock_pins]
 report_clock_latency
 report_clock_skew
 report_clock_skew -hold

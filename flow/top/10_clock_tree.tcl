@@ -33,23 +33,14 @@ estimate_parasitics -placement
 
 # Report the tree before the SRAMs join it
 stage_banner "tree at SS"
-set tile_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tile_master} {
-    set pin [get_pins [$inst getName]/dsp_clk]
-    dict set tile_pins [get_full_name $pin] [pin_window $pin]
-  }
-}
+set tile_pins [tile_pin_windows $block]
 foreach name [lsort -dictionary [dict keys $tile_pins]] {
   lassign [dict get $tile_pins $name] early late
   puts [format "tile pin %-28s early %6.1f  late %6.1f  slew %5.1f ps" $name $early $late \
     [get_property [get_pins $name] slew_max_rise]]
 }
 report_flop_windows "tile pins" $tile_pins
-set windows [block_flop_windows $tile_tables]
-lassign [report_flop_windows own [dict get $windows own]] own_latest own_skew own_mean
-report_flop_windows tiles [dict get $windows tiles]
-report_flop_windows all [dict merge [dict get $windows own] [dict get $windows tiles]]
+set own_mean [lindex [report_block_windows $tile_tables] 2]
 
 # Hang each SRAM on the register tree by a branch of two buffers. One sits
 # at a trunk tap, so that the trunk sees only its input, and drives the
@@ -94,10 +85,7 @@ stage_banner "clock at SS"
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
-set windows [block_flop_windows $tile_tables]
-lassign [report_flop_windows own [dict get $windows own]] own_latest own_skew own_mean
-report_flop_windows tiles [dict get $windows tiles]
-lassign [report_flop_windows all [dict merge [dict get $windows own] [dict get $windows tiles]]] insertion skew
+lassign [report_block_windows $tile_tables] insertion skew own_mean
 set ram_offsets {}
 foreach pair $detached {
   set pin [get_pins [lindex $pair 0]/clk]
@@ -112,13 +100,7 @@ puts [format "SRAM clock lead %.1f to %.1f ps" [expr {-[tcl::mathfunc::max {*}$r
 report_cell_mix
 
 # Hold the tree to its limits
-set failures {}
-if {$insertion > $insertion_limit} {
-  lappend failures [format "insertion %.1f ps over %.0f" $insertion $insertion_limit]
-}
-if {$skew > $skew_limit} {
-  lappend failures [format "skew %.1f ps over %.0f" $skew $skew_limit]
-}
+set failures [tree_failures $insertion $skew]
 if {[llength $failures] > 0} {
   error "clock tree: [join $failures {, }]"
 }

@@ -89,6 +89,41 @@ proc report_flop_windows {label windows} {
   return [list $latest [expr {$high - $low}] $mean]
 }
 
+# Return {pin {early late}} for the clock pin of every tile
+proc tile_pin_windows {block} {
+  set windows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::tile_master} {
+      set pin [get_pins [$inst getName]/dsp_clk]
+      dict set windows [get_full_name $pin] [pin_window $pin]
+    }
+  }
+  return $windows
+}
+
+# Report the windows of the top's own flops, of the tiles' flops and of
+# all of them, and return {insertion skew own_mean}: insertion and skew of
+# all flops and the mean of the top's own
+proc report_block_windows {tables} {
+  set windows [block_flop_windows $tables]
+  set own_mean [lindex [report_flop_windows own [dict get $windows own]] 2]
+  report_flop_windows tiles [dict get $windows tiles]
+  lassign [report_flop_windows all [dict merge [dict get $windows own] [dict get $windows tiles]]] insertion skew
+  return [list $insertion $skew $own_mean]
+}
+
+# Return a failure for an insertion or a skew over its limit
+proc tree_failures {insertion skew} {
+  set failures {}
+  if {$insertion > $::insertion_limit} {
+    lappend failures [format "insertion %.1f ps over %.0f" $insertion $::insertion_limit]
+  }
+  if {$skew > $::skew_limit} {
+    lappend failures [format "skew %.1f ps over %.0f" $skew $::skew_limit]
+  }
+  return $failures
+}
+
 # Take the SRAM clock pins off their net and return {instance net} pairs
 proc detach_ram_clocks {block masters} {
   set detached {}

@@ -23,18 +23,8 @@ set tile_tables [tile_tree_tables [tile_view $corner]]
 # Report the tile pins, the flops behind them and the top's own registers
 stage_banner "clock tree at $corner"
 set block [ord::get_db_block]
-set tile_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tile_master} {
-    set pin [get_pins [$inst getName]/dsp_clk]
-    dict set tile_pins [get_full_name $pin] [pin_window $pin]
-  }
-}
-report_flop_windows "tile pins" $tile_pins
-set windows [block_flop_windows $tile_tables]
-lassign [report_flop_windows own [dict get $windows own]] own_latest own_skew own_mean
-report_flop_windows tiles [dict get $windows tiles]
-lassign [report_flop_windows all [dict merge [dict get $windows own] [dict get $windows tiles]]] insertion skew
+report_flop_windows "tile pins" [tile_pin_windows $block]
+lassign [report_block_windows $tile_tables] insertion skew own_mean
 set leads {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $ram_masters} {
@@ -84,13 +74,7 @@ stage_banner "timing at $corner"
 report_final_timing $report_dir $corner
 
 # Hold the tree to its limits at every corner, and slack to zero
-set failures {}
-if {$insertion > $insertion_limit} {
-  lappend failures [format "insertion %.1f ps over %.0f" $insertion $insertion_limit]
-}
-if {$skew > $skew_limit} {
-  lappend failures [format "skew %.1f ps over %.0f" $skew $skew_limit]
-}
+set failures [tree_failures $insertion $skew]
 lappend failures {*}[slack_failures]
 if {[llength $failures] > 0} {
   error "top at $corner: [join $failures {, }]"
