@@ -59,9 +59,9 @@ $(TOP_FINAL)/assens_tx.def $(TOP_FINAL)/assens_tx.v $(TOP_FINAL)/assens_tx.spef:
 # no layout of its fakeram macros, which stay empty cells.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 $(TOP_FINAL)/assens_tx.gds: $(call content,$(TOP_FINAL)/assens_tx.def $(TILE_BUILD)/final/assens_tile.gds \
-		$(TILE_BUILD)/final/assens_tile.lef flow/top/stream.py)
+		$(TILE_BUILD)/final/assens_tile.lef flow/common/stream.py)
 	@echo "top stream-out, log in $(TOP_BUILD)/logs/stream.log"
-	@$(STREAM_TOOL) flow/top/stream.py $(TOP_FINAL)/assens_tx.def $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top assens_tx \
+	@$(STREAM_TOOL) flow/common/stream.py $(TOP_FINAL)/assens_tx.def $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top assens_tx \
 		--allow-empty 'fakeram_.*' \
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
