@@ -127,3 +127,12 @@ The record of each run is in the file named in the last column.
      - 0
      - as above
      - ``make-signoff.rst``
+   * - both, rebuild on content stamps and shared flow steps
+     - GDS and views
+     - tile +24.1, top +68.1
+     - 0
+     - tile +5.5, top +6.9
+     - as at 5cef927
+     - as at 5cef927
+     - tile 2,039.5, top 3,537.5
+     - ``flow-cleanup.rst``
