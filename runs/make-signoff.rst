@@ -27,3 +27,34 @@ clone still held the figures of the top's first full run in
 ``runs/signoff.csv``. The run on the same layout in the working build was
 recorded afterwards (commit aa08a8e) and gives SIGNOFF PASS with 29 checks, the
 figures written to ``runs/signoff.csv`` in that run. The aspect stays in ``signoff/pending``.
+
+Second run, after the build moved to content stamps
+---------------------------------------------------
+
+``make signoff`` ran again in a fresh clone of commit 393d863, with an empty
+build folder and an empty HOME, after the build moved to content stamps and
+the flow scripts to shared steps (``flow-cleanup.rst``). It took 68 min 45 s on
+4 threads for the layout and 4 jobs for sign-off.
+
+=========================== ======================================================================
+Step                        Result
+=========================== ======================================================================
+tile sign-off               SIGNOFF PASS, 26 checks passed, setup +33.7 ps, hold +5.3 ps
+top sign-off                SIGNOFF PASS, 29 checks passed, setup +77.5 ps, hold +7.1 ps
+``check-scan-tile``         SCAN PASS, 2 chains of 1,322 and 1,323 flops
+``check-scan-top``          SCAN PASS, 18 chains, 139,365 bits shifted
+``check-xprop``             XPROP PASS on the RTL and netlists of both levels
+``check-flat-timing``       PASS
+``check-views``             PASS
+``check-clock``             PASS, block pin to the latest flop 536.3 ps, skew 45.0 ps
+``check-cells``             PASS
+``check-utilization``       FAIL, block aspect 2.53:1, not within 10% of 3.0:1
+``check-layout-top``        PASS, 9 of 9 checks
+=========================== ======================================================================
+
+Its netlists, stage databases, DEF, SPEF and views (the 44 files of
+``flow-cleanup.rst``) were byte-identical to those of the signed-off build. The
+sign-off figures equal those of the working build, and the top's
+``record`` check passed against ``runs/signoff.csv``. ``make signoff`` exits
+with an error because ``check-utilization`` fails on the aspect, which stands in
+``signoff/pending``.
