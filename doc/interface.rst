@@ -179,6 +179,10 @@ Normal operation is set up in this order:
 Each command is carried by a request and acknowledge handshake, and the data it
 takes (staged registers, ``CTRL``, ``STORE_*``) is held stable until
 ``cmd_busy`` clears. A command is therefore complete when ``cmd_busy`` reads 0.
+Outside a reset the handshake takes exactly six ``apb_clk`` cycles. A ``STATUS``
+read whose setup phase ends on the first to sixth ``apb_clk`` edge after the
+edge that completes the ``CMD`` write shows ``cmd_busy`` set, and one that ends
+its setup phase on a later edge shows it clear.
 
 Adoption
 --------

@@ -17,6 +17,7 @@ module assens_tx_tb;
   localparam int FULL_RATE_CYCLES = 4379;
   localparam int QUARTER_RATE_CYCLES = 8127;
   localparam int STATUS_SETTLE_EDGES = 10;
+  localparam int CMD_BUSY_EDGES = 6;
   localparam int SERVED_EDGE = 4;
   localparam int EARLY_DONE_EDGE = 5;
   localparam int KEPT_BEATS = 1024;
@@ -811,9 +812,51 @@ module assens_tx_tb;
     end
   endtask
 
+  // Count reset assertions, so that a handshake cut by a reset is not timed
+  int reset_falls;
+  always @(negedge dsp_rst_n or negedge apb_rst_n)
+    reset_falls++;
+
+  int commands_timed;
+
+  // Write a command and poll STATUS until cmd_busy falls. A read that ends its
+  // setup phase on one of the first CMD_BUSY_EDGES apb_clk edges after the
+  // completing edge of the write must show cmd_busy, and a later one must show
+  // it clear. Every other command starts polling one cycle later, so that reads
+  // fall on both even and odd edges.
   task automatic command(input int code, input string what);
+    logic [31:0] status;
+    real write_done_ns;
+    int resets_before;
+    int setup_edge;
+    int polls;
+    bit timed;
+    resets_before = reset_falls;
     apb_write(REG_CMD, code);
-    wait_flag(CMD_BUSY, 0, 20, 0, what);
+    write_done_ns = apb_done_ns;
+    if (commands_timed % 2 == 1)
+      @(posedge apb_clk);
+    polls = 0;
+    forever begin
+      read_status(status);
+      setup_edge = apb_edges_to(apb_setup_ns) - apb_edges_to(write_done_ns);
+      timed = (reset_falls == resets_before);
+      if (timed && status[CMD_BUSY] !== 1'b1 && setup_edge <= CMD_BUSY_EDGES)
+        fail($sformatf("%s: cmd_busy clear in the read set up on apb_clk edge %0d after the CMD write, expected 1 through edge %0d",
+                       what, setup_edge, CMD_BUSY_EDGES));
+      if (timed && status[CMD_BUSY] === 1'b1 && setup_edge > CMD_BUSY_EDGES)
+        fail($sformatf("%s: cmd_busy still 1 in the read set up on apb_clk edge %0d after the CMD write, expected 0 from edge %0d",
+                       what, setup_edge, CMD_BUSY_EDGES + 1));
+      if (status[CMD_BUSY] !== 1'b1)
+        break;
+      polls++;
+      if (polls >= 20) begin
+        fail($sformatf("%s: cmd_busy still 1 after %0d polls (STATUS 0x%02h)", what, polls, status[7:0]));
+        break;
+      end
+    end
+    if (timed)
+      commands_timed++;
   endtask
 
   function automatic logic [15:0] config_line(int config_index, int line);
