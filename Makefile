@@ -77,6 +77,16 @@ check-layout-tile: $(TILE_BUILD)/assens_tile.def
 check-layout-top: build/top/assens_tx.def
 	CHECK_LEVEL=top CHECK_DEF=build/top/assens_tx.def $(CHECK_LAYOUT)
 
+# Top bench with the synchroniser model, in which a first stage may settle
+# late; and the same runs without the model, which must fail the check
+.PHONY: check-sync check-sync-bad
+check-sync:
+	@scripts/sync_miss_check.sh
+
+check-sync-bad:
+	@CHECK_WORK=build/checks/sync-miss-bad scripts/expect_failure.sh '^SYNC FAIL: no adopt loaded on the 4th edge' \
+		build/checks/bad/sync-miss.log scripts/sync_miss_check.sh --no-model
+
 # The hand-written bad floorplan must fail each check, not crash
 check-layout-bad: build
 	@echo "layout check on tests/cases/check_layout_bad.def, which must fail"
@@ -96,7 +106,7 @@ picture: doc/figures/assens_tx_routed.png
 
 # Full sign-off of both levels and the project's own checks
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS = check-scan-tile check-scan-top check-xprop check-flat-timing check-views \
+OWN_CHECKS = check-scan-tile check-scan-top check-xprop check-sync check-flat-timing check-views \
 	check-clock check-cells check-utilization check-layout-top
 
 .PHONY: signoff views
@@ -128,8 +138,8 @@ handoff: views
 
 # Continuous integration
 .PHONY: ci
-ci: model bench tile-place eqcheck-tile eqcheck-tile-fault early check-layout
+ci: model bench check-sync check-sync-bad tile-place eqcheck-tile eqcheck-tile-fault early check-layout
 
 .PHONY: help
 help:
-	@echo "make model | cases | bench | synth | tile-place | top-place | views | eqcheck-tile | early | check-layout | ci | signoff | picture"
+	@echo "make model | cases | bench | check-sync | synth | tile-place | top-place | views | eqcheck-tile | early | check-layout | ci | signoff | picture"

@@ -105,9 +105,12 @@ testbench run or flow run that covers it. Bench runs are named by their
        takes four edges after the APB access.
      - medium
      - The request is launched at the end of the APB setup phase, 10 ns before
-       the access completes, so even four edges end first. The extra edge is not
-       modelled in RTL simulation, which allows no random delays.
-     - ``workload`` (``adopt_cycles``), ``adopt_update`` with random clock phases
+       the access completes, so even four edges end first. The synchroniser
+       wrapper has a simulation model in which a first stage settles late at
+       pseudo-random input changes.
+     - ``workload`` (``adopt_cycles``), ``adopt_update`` with random clock phases,
+       ``make check-sync`` (all runs with the model; adopts load on the 3rd and
+       the 4th edge, ``adopt_cycles`` stays 0)
    * - 13
      - Turning nine SRAMs by 90 degrees puts their transistors across the
        standard cells' in a FinFET process.

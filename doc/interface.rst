@@ -24,11 +24,15 @@ acts synchronously, because the scan flip-flops of the kit have no asynchronous
 reset. In its own domain a reset passes one more register, which drives the
 domain's reset tree. A domain therefore enters and leaves reset at the third
 rising edge of its clock after its reset pin falls or rises (counting the
-first edge that sees the new level as the first). An APB access whose setup
-phase ends at the fourth ``apb_clk`` edge after ``apb_rst_n`` rises, or later, is
-served normally. The other domain sees the reset pin through two flip-flops
-only, so ``STATUS.dsp_in_reset`` follows ``dsp_rst_n`` at the second ``apb_clk``
-edge. A reset must be held low for at least 8 ``apb_clk`` cycles (80 ns). That
+first edge that sees the new level as the first), or at the fourth when the
+first flip-flop of the synchroniser settles to the old level. Every figure on
+this page that crosses a synchroniser carries the same one-edge spread, given
+as a range. An APB access whose setup phase ends at the fifth ``apb_clk`` edge
+after ``apb_rst_n`` rises, or later, is served normally. One that ends at the
+fourth is served normally when the APB domain left reset at the third edge, and
+is otherwise refused as an access in the reset (below). The other domain sees
+the reset pin through two flip-flops only, so ``STATUS.dsp_in_reset`` follows
+``dsp_rst_n`` at the second ``apb_clk`` edge, or the third. A reset must be held low for at least 8 ``apb_clk`` cycles (80 ns). That
 covers both synchronisers in both domains and one complete handshake between the
 domains. It does not flush the datapath, whose registers have no reset: the DAC
 ports are undefined for ``LATENCY`` plus 10 cycles after ``dsp_rst_n`` rises.
@@ -179,10 +183,14 @@ Normal operation is set up in this order:
 Each command is carried by a request and acknowledge handshake, and the data it
 takes (staged registers, ``CTRL``, ``STORE_*``) is held stable until
 ``cmd_busy`` clears. A command is therefore complete when ``cmd_busy`` reads 0.
-Outside a reset the handshake takes exactly six ``apb_clk`` cycles. A ``STATUS``
-read whose setup phase ends on the first to sixth ``apb_clk`` edge after the
-edge that completes the ``CMD`` write shows ``cmd_busy`` set, and one that ends
-its setup phase on a later edge shows it clear.
+Outside a reset the handshake takes six ``apb_clk`` cycles, and one more for
+each of its two crossings into ``apb_clk`` (the acknowledge rising and falling)
+whose first synchroniser stage settles late: six to eight. A ``STATUS`` read
+whose setup phase ends on the first to sixth ``apb_clk`` edge after the edge that
+completes the ``CMD`` write shows ``cmd_busy`` set, one that ends it on the ninth
+edge or later shows it clear, and one on the seventh or eighth edge may show
+either. The crossings into ``dsp_clk`` add at most 2 ns and move no ``apb_clk``
+edge.
 
 Adoption
 --------

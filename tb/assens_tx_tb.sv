@@ -20,6 +20,22 @@ module assens_tx_tb;
   localparam int CMD_BUSY_EDGES = 6;
   localparam int SERVED_EDGE = 4;
   localparam int EARLY_DONE_EDGE = 5;
+
+  // With the synchroniser model compiled in (ASSENS_SYNC_MISS), a synchroniser's
+  // first stage may take one more edge, as in silicon. Each figure above that
+  // counts apb_clk edges across synchronisers into apb_clk then stands as a range:
+  // the nominal figure up to SYNC_SLIP more for each such crossing on its path.
+  // Without the model every first stage captures on the first edge, and the bench
+  // holds each figure exactly.
+`ifdef ASSENS_SYNC_MISS
+  localparam int SYNC_SLIP = 1;
+`else
+  localparam int SYNC_SLIP = 0;
+`endif
+  localparam int STATUS_SETTLE_LATE = STATUS_SETTLE_EDGES + 2 * SYNC_SLIP;
+  localparam int CMD_BUSY_LATE = CMD_BUSY_EDGES + 2 * SYNC_SLIP;
+  localparam int SERVED_LATE = SERVED_EDGE + SYNC_SLIP;
+  localparam int EARLY_DONE_LATE = EARLY_DONE_EDGE + SYNC_SLIP;
   localparam int KEPT_BEATS = 1024;
   localparam int WINDOW = 4096;
   localparam int BLOCKS = 2048;
@@ -821,8 +837,8 @@ module assens_tx_tb;
 
   // Write a command and poll STATUS until cmd_busy falls. A read that ends its
   // setup phase on one of the first CMD_BUSY_EDGES apb_clk edges after the
-  // completing edge of the write must show cmd_busy, and a later one must show
-  // it clear. Every other command starts polling one cycle later, so that reads
+  // completing edge of the write must show cmd_busy, and one after edge
+  // CMD_BUSY_LATE must show it clear. Every other command starts polling one cycle later, so that reads
   // fall on both even and odd edges.
   task automatic command(input int code, input string what);
     logic [31:0] status;
@@ -844,9 +860,9 @@ module assens_tx_tb;
       if (timed && status[CMD_BUSY] !== 1'b1 && setup_edge <= CMD_BUSY_EDGES)
         fail($sformatf("%s: cmd_busy clear in the read set up on apb_clk edge %0d after the CMD write, expected 1 through edge %0d",
                        what, setup_edge, CMD_BUSY_EDGES));
-      if (timed && status[CMD_BUSY] === 1'b1 && setup_edge > CMD_BUSY_EDGES)
+      if (timed && status[CMD_BUSY] === 1'b1 && setup_edge > CMD_BUSY_LATE)
         fail($sformatf("%s: cmd_busy still 1 in the read set up on apb_clk edge %0d after the CMD write, expected 0 from edge %0d",
-                       what, setup_edge, CMD_BUSY_EDGES + 1));
+                       what, setup_edge, CMD_BUSY_LATE + 1));
       if (status[CMD_BUSY] !== 1'b1)
         break;
       polls++;
@@ -1095,21 +1111,21 @@ module assens_tx_tb;
     bit error;
     bit completed;
     int setup_edge;
-    wait_setup_edge(SERVED_EDGE);
+    wait_setup_edge(SERVED_LATE);
     apb_access(write, address, value, data, error, completed, 0);
     setup_edge = edge_after_release(apb_setup_ns);
-    if (setup_edge != SERVED_EDGE)
+    if (setup_edge != SERVED_LATE)
       fail($sformatf("%s: the bench placed the first access on edge %0d after the release", what, setup_edge));
     if (!completed || error) begin
-      fail($sformatf("%s: first access (setup on the 4th apb_clk edge after the release) not served: completed %0b, pslverr %0b",
-                     what, completed, error));
+      fail($sformatf("%s: first access (setup on apb_clk edge %0d after the release) not served: completed %0b, pslverr %0b",
+                     what, SERVED_LATE, completed, error));
       if (!completed)
         report_pready_rise(what);
     end
   endtask
 
-  // An access whose setup phase ends in the APB reset waits and completes with PSLVERR on the 5th edge after the release.
-  // Its write to CTRL must have no effect.
+  // An access whose setup phase ends in the APB reset waits and completes with PSLVERR on the 5th edge after the release
+  // (up to EARLY_DONE_LATE with the synchroniser model). Its write to CTRL must have no effect.
   task automatic early_access(input int setup_edge, input string what);
     logic [31:0] data;
     bit error;
@@ -1123,16 +1139,17 @@ module assens_tx_tb;
     done = edge_after_release(apb_done_ns);
     if (setup_edge > 0 && placed != setup_edge)
       fail($sformatf("%s: the bench placed the early access on edge %0d after the release", what, placed));
-    if (!completed || !error || done != EARLY_DONE_EDGE)
-      fail($sformatf("%s: access with setup on edge %0d after the release: completed %0b on edge %0d after %0d waits, pslverr %0b; expected completion with pslverr on edge %0d",
-                     what, placed, completed, done, apb_reply_waits, error, EARLY_DONE_EDGE));
+    if (!completed || !error || done < EARLY_DONE_EDGE || done > EARLY_DONE_LATE)
+      fail($sformatf("%s: access with setup on edge %0d after the release: completed %0b on edge %0d after %0d waits, pslverr %0b; expected completion with pslverr on edge %0d to %0d",
+                     what, placed, completed, done, apb_reply_waits, error, EARLY_DONE_EDGE, EARLY_DONE_LATE));
     else
       note($sformatf("%s: access with setup on edge %0d after the release waited and completed with pslverr on edge %0d",
                      what, placed, done));
     expect_read(REG_CTRL, 0, {what, ": CTRL after the refused early write"});
   endtask
 
-  // Poll STATUS until status_valid. It must be 1 from the 10th apb_clk edge after the release on.
+  // Poll STATUS until status_valid. It must be 1 from the 10th apb_clk edge after the release on
+  // (from STATUS_SETTLE_LATE with the synchroniser model).
   task automatic settle_status(input bit round_expected, input string what);
     logic [31:0] status;
     int setup_edge;
@@ -1141,7 +1158,7 @@ module assens_tx_tb;
       setup_edge = edge_after_release(apb_setup_ns);
       if (status[STATUS_VALID] === 1'b1)
         break;
-      if (setup_edge >= STATUS_SETTLE_EDGES) begin
+      if (setup_edge >= STATUS_SETTLE_LATE) begin
         fail($sformatf("%s: status_valid still 0 on apb_clk edge %0d after the release (STATUS 0x%02h)", what, setup_edge,
                        status[7:0]));
         break;
