@@ -136,3 +136,21 @@ The record of each run is in the file named in the last column.
      - as at 5cef927
      - tile 2,039.5, top 3,537.5
      - ``flow-cleanup.rst``
+   * - top, bench with the synchroniser model
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``sync-model.rst``
+   * - both, ``make signoff`` at ad832e0 on a new machine
+     - sign-off and own checks
+     - tile +33.7, top +77.5
+     - 0
+     - tile +5.3, top +7.1
+     - as at 5cef927
+     - 0
+     - tile 2,039.5, top 3,537.5
+     - ``make-signoff.rst``, ``signoff/assens_tile.txt``, ``signoff/assens_tx.txt``

@@ -58,3 +58,50 @@ sign-off figures equal those of the working build, and the top's
 ``record`` check passed against ``runs/signoff.csv``. ``make signoff`` exits
 with an error because ``check-utilization`` fails on the aspect, which stands in
 ``signoff/pending``.
+
+Third run, on a new machine after the synchroniser model
+--------------------------------------------------------
+
+The build folder was empty on a new machine. ``make signoff`` first ran at
+commit 5b1b56a and built both levels from the RTL to GDS and views in about
+five minutes; it was stopped during the tile's sign-off, when the synchroniser
+model (``sync-model.rst``) was ready. ``make signoff`` then ran again in the
+same build at commit ad832e0: synthesis was redone for the changed wrapper,
+both netlists kept their digests, and no layout stage was redone before the
+sign-off runs. The whole command took 114 min on 4 threads for the layout and
+4 jobs for sign-off.
+
+=========================== ======================================================================
+Step                        Result
+=========================== ======================================================================
+tile sign-off               SIGNOFF PASS, 27 checks passed, setup +33.7 ps, hold +5.3 ps
+top sign-off                SIGNOFF PASS, 30 checks passed (``levels`` now judged), setup +77.5 ps,
+                            hold +7.1 ps, mutants 27 of 30 and 20 of 20 in control logic
+``check-scan-tile``         SCAN PASS, 2 chains of 1,322 and 1,323 flops
+``check-scan-top``          SCAN PASS, 18 chains
+``check-xprop``             XPROP PASS on the RTL and netlists of both levels
+``check-sync``              FAIL: ``scripts/sync_miss_check.sh`` was missing from commit ad832e0;
+                            added in b4052ad, where ``make check-sync`` gives SYNC PASS (16 s)
+``check-flat-timing``       PASS, setup +24.5 ps at SS, hold +7.1 ps at FF
+``check-views``             PASS, worst view against layout 0.7 ps
+``check-clock``             PASS, block pin to the latest flop 536.3 ps, skew 45.0 ps
+``check-cells``             PASS
+``check-utilization``       FAIL, block aspect 2.53:1, not within 10% of 3.0:1
+``check-layout-top``        PASS, 9 of 9 checks
+=========================== ======================================================================
+
+The figures equal those of the earlier runs. ``make`` exits with an error
+because of ``check-sync`` (fixed since) and ``check-utilization`` (the aspect,
+in ``signoff/pending``).
+
+Weakness seen in this run: the sub-makes of ``check-flat-timing``,
+``check-views``, ``check-clock`` and ``check-cells`` redid synthesis and the
+layout stages of one or both levels, although no input of theirs had changed.
+Every redone stage wrote the same content, so no stage stamp changed and the
+figures stand; the cost was time: the own checks took 38 of the 114 min, of which
+the redone stages and the timing runs that followed them took a large part. The redo followed a synthesis whose netlist was
+rewritten with the same content: make's debug output gives each stage's
+remake as "due to: unknown reasons", with every prerequisite stamp older than
+the stage's database. A small makefile with the same stamp rule did not show
+it, and the cause is not found yet. A second ``make`` after the redo does
+nothing.

@@ -32,3 +32,15 @@ Runs that found nothing to change in the RTL
   in ``tb/README.rst``.
 * Coverage: 100% of lines (575) and branches (236).
 * The scan shift and four-state checks on both levels' final netlists.
+
+Changes after the freeze
+------------------------
+
+============ ================================================= ==========================================
+Commit       Change                                            Reason
+============ ================================================= ==========================================
+ad832e0      ``assens_sync`` gains a simulation model of a     review case 12 asks for the adopt's extra
+             first stage that settles late, under a macro      edge to be seen in simulation
+             that synthesis never defines                      (``sync-model.rst``); the synthesized
+                                                               netlists of both levels kept their digests
+============ ================================================= ==========================================
