@@ -154,3 +154,12 @@ The record of each run is in the file named in the last column.
      - 0
      - tile 2,039.5, top 3,537.5
      - ``make-signoff.rst``, ``signoff/assens_tile.txt``, ``signoff/assens_tx.txt``
+   * - both, own checks on bad inputs
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``own-checks-bad.rst``

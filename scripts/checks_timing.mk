@@ -124,6 +124,12 @@ check-views: timing-inputs-views $(TIMING_VIEW_RUNS)
 check-clock: timing-inputs-clock $(TIMING_BUILD)/tile_clock_SS/clock.tsv $(TIMING_BUILD)/flat_func_SS/summary.tsv
 	@$(TCLSH) $(TIMING_SCRIPTS)/check_clock.tcl
 
+# One changed figure for each of the flat, view, clock and cell checks, on a
+# copy of the results, must fail that check
+.PHONY: check-timing-bad
+check-timing-bad: check-flat-timing check-views check-clock check-cells
+	@TIMING_BUILD=$(TIMING_BUILD) TCLSH=$(TCLSH) scripts/timing_bad.sh
+
 check-cells: timing-inputs-layout $(TIMING_LAYOUT_RUNS)
 	@$(TCLSH) $(TIMING_SCRIPTS)/check_cells.tcl
 

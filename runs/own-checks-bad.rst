@@ -1,0 +1,26 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run on a bad input at commit 45154be plus
+the change that adds ``make check-timing-bad``, on the build of
+``make-signoff.rst`` (third run), and failed for the stated reason:
+
+======================= ================================================================ ==========================================
+Check                   Bad input                                                        Result
+======================= ================================================================ ==========================================
+``check-scan-tile``     tile netlist with chain 0 cut (``check-scan-tile-bad``)          ``SCAN CHAIN 0 FAIL``
+``check-scan-top``      top netlist with chain 17 cut (``check-scan-top-bad``)           ``SCAN CHAIN 17 FAIL``
+``check-xprop``         top netlist with ``err_ready``'s register data open; tile        ``xprop: unknown err_ready``;
+                        netlist without its reset (``check-xprop-bad``)                  ``xprop: unknown dac_i/q``
+``check-sync``          the bench built without the synchroniser model                   ``SYNC FAIL: no adopt loaded on the 4th
+                        (``check-sync-bad``)                                             edge``
+``check-flat-timing``   one model slack moved by 25 ps (``check-timing-bad``)            ``slacks differ by over 10.0 ps``
+``check-views``         one tile view arc moved by 25 ps (``check-timing-bad``)          ``arcs differ by over 10.0 ps``
+``check-clock``         the block's latest flop 60 ps later (``check-timing-bad``)       ``block insertion 596.3 ps over 590``
+``check-cells``         3,000 more SLVT cells in the tile (``check-timing-bad``)         ``tile SLVT share 32.00% over 28.0%``
+``check-layout``        the hand-written bad floorplan (``check-layout-bad``)            9 of 9 checks failed
+``check-utilization``   none needed: it fails on the design itself (block aspect)        ``block aspect 2.53:1``
+======================= ================================================================ ==========================================
+
+``check-timing-bad`` changes one figure in a copy of ``build/timing`` for each
+check and leaves the good results as they are; it is part of ``make signoff``.
