@@ -105,3 +105,6 @@ remake as "due to: unknown reasons", with every prerequisite stamp older than
 the stage's database. A small makefile with the same stamp rule did not show
 it, and the cause is not found yet. A second ``make`` after the redo does
 nothing.
+
+``.ci/run`` then passed from a clean clone of commit 45154be with an empty
+HOME, in 9 min 17 s; it now includes ``check-sync`` and ``check-sync-bad``.

@@ -1,8 +1,8 @@
 Own checks on bad inputs
 ========================
 
-Each of the project's own checks was run on a bad input at commit 45154be plus
-the change that adds ``make check-timing-bad``, on the build of
+Each of the project's own checks was run on a bad input at commit 8544030, on
+the build of
 ``make-signoff.rst`` (third run), and failed for the stated reason:
 
 ======================= ================================================================ ==========================================
