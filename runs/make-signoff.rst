@@ -107,4 +107,5 @@ it, and the cause is not found yet. A second ``make`` after the redo does
 nothing.
 
 ``.ci/run`` then passed from a clean clone of commit 45154be with an empty
-HOME, in 9 min 17 s; it now includes ``check-sync`` and ``check-sync-bad``.
+HOME, in 9 min 17 s, and again from a clean clone of 6ee1ec5 in 8 min 43 s,
+with ``check-sync`` (SYNC PASS) and ``check-sync-bad`` (caught) in it.
