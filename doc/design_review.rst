@@ -69,9 +69,10 @@ testbench run or flow run that covers it. Bench runs are named by their
    * - 7
      - The locked ceiling of 54,000 cells lets a tile twice the estimate pass.
      - medium
-     - None. The ceiling is twice the estimate on purpose. The tile's count is
-       held against 27,000 by the first synthesis and by the utilization check.
-     - ``runs/first-synthesis.rst``, ``flow/check/check_layout.tcl``
+     - The ceiling is now 22,000 cells, twice the corrected tile of about 10,800
+       cells, and the limits add a ceiling on the die area of each level (3,024
+       um2 for the tile, 40,910 um2 for the block).
+     - tile and top sign-off (``size``, ``goals``), ``runs/first-synthesis.rst``
    * - 8
      - The correlation reads a capture SRAM (one port) while the capture is
        still writing it, when the monitor answers early.

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 54000
+cells = 22000
 
 [limits]
 ir_drop_pct = 0.5
@@ -20,3 +20,7 @@ name = "dsp_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+[[goal]]
+figure = "die_area_um2"
+max = 3024

@@ -78,3 +78,7 @@ max = 8192
 [[goal]]
 figure = "bench_max_adopt_cycles"
 max = 3
+
+[[goal]]
+figure = "die_area_um2"
+max = 40910
