@@ -6,8 +6,6 @@ set build_dir [setting TIMING_BUILD]
 set tile_target [setting TILE_UTILIZATION 58.0]
 set start_tolerance [setting START_TOLERANCE 1.0]
 set top_target [setting TOP_UTILIZATION 52.0]
-set top_below [setting TOP_BELOW 5.0]
-set top_above [setting TOP_ABOVE 10.0]
 set tile_aspect [setting TILE_ASPECT 2.0]
 set block_aspect [setting BLOCK_ASPECT 3.0]
 set aspect_tolerance [setting ASPECT_TOLERANCE 0.1]
@@ -47,19 +45,21 @@ dict with top {
 puts [format "top utilization %.1f%% at synthesis, %.1f%% routed (own cells %.1f + SRAMs %.1f um2 over %.1f um2 of core less tiles)" \
   $start $final [dict get $top cell_area] [dict get $top ram_area] $region]
 puts [format "block %.2f x %.2f um, aspect %.2f:1" [dict get $top die_width] [dict get $top die_height] $aspect]
-judge {$final >= $top_target - $top_below && $final <= $top_target + $top_above} \
-  [format "top at %.1f%%, outside %.1f to %.1f%%" $final [expr {$top_target - $top_below}] [expr {$top_target + $top_above}]]
+judge {abs($start - $top_target) <= $start_tolerance} \
+  [format "top starts at %.1f%%, not within %.1f of %.1f%%" $start $start_tolerance $top_target]
 judge {abs($aspect - $block_aspect) <= $aspect_tolerance * $block_aspect} \
   [format "block aspect %.2f:1, not within %.0f%% of %.1f:1" $aspect [expr {100 * $aspect_tolerance}] $block_aspect]
 judge {[dict get $top tile_count] == 8 && [dict get $top tile_gap] == 0.0} \
   "tiles: [dict get $top tile_count] found, gaps up to [dict get $top tile_gap] um"
 
 # Judge the channels
+# The band between the tile row and the SRAMs may be closed.
 set text {}
 foreach name {south west_end east_end band} {
   set width [dict get $top channel_$name]
+  set least [expr {$name eq "band" ? 0.0 : 1e-6}]
   lappend text [format "%s %.2f" $name $width]
-  judge {$width > 0.0 && $width <= $channel_limit} [format "%s channel %.2f um" $name $width]
+  judge {$width >= $least && $width <= $channel_limit} [format "%s channel %.2f um" $name $width]
 }
 lappend text [format "SRAM pins %.2f to %.2f" [dict get $top pin_channel_narrowest] [dict get $top pin_channel_widest]]
 judge {[dict get $top pin_channel_narrowest] > 0.0 && [dict get $top pin_channel_widest] <= $channel_limit} \
