@@ -353,47 +353,46 @@ wrap bank and the adopt synchroniser at mid-row, and the five capture macros
 flush with the east edge. Macros stand in facing pairs (R0 and MY), so that
 each pin edge faces a channel of 8.64 um.
 
+The outline is sized for 52% of the top's placement region at the start,
+which is the core less the tiles. The band keeps 5.52 um, because each tile
+takes 192 pins on its north edge, and the end channels take what the area
+leaves:
+
 .. code-block:: text
 
-   south channel       c_s  = 4.32 um      (2 steps of 2.16)
-   end channels        c_e  = 8.64 um      (20 steps of 0.432)
+   south channel       c_s  = 2.16 um      (1 step of 2.16)
    logic band          b    = 5.52 um
    SRAM row            h_m  = 42.0 um      (fakeram_256x64, unturned)
-   block width         W_b  = 2 c_e + 8 W                    = 328.32 um
-   block height        H_b  = c_s + H + b + h_m               = 129.60 um
-   aspect              W_b / H_b                             = 2.53
+   block height        H_b  = c_s + H + b + h_m, in steps of 2.16 = 127.44 um
+   own cells and SRAMs U    = 2,238.8 + 6,456.4                   = 8,695.2 um2
+   region at 52%       R    = U / 0.52                            = 16,721 um2
+   width at most       (8 W H + R) / H_b                          = 321.0 um
+   end channels        c_e  = 4.752 um     (11 steps of 0.432)
+   block width         W_b  = 2 c_e + 8 W                         = 320.544 um
+   block area          W_b H_b                                    = 40,850 um2
+   utilization         U / (W_b H_b - 8 W H)                      = 52.2% at the start
+   aspect              W_b / H_b                                  = 2.52
 
-With unturned macros 42.0 um tall in one row, the strip can be no lower than
-42.0 um plus the logic band. The row of tiles fixes the width, so the block is
-2.53:1 against the required 3:1, and this is listed as a miss. The outlines
-below are derived from the same tile, macros and own cell area (2,238.8 um2 at
-synthesis), with heights in steps of 2.16 um and widths in steps of 0.432 um.
+The row of tiles fixes the width near 321 um, and the unturned 42 um macros
+with the band fix the height, so the block is 2.52:1 against the required
+3:1, and this is listed as a miss. Five outlines were laid out to global route
+(``runs/outline-trials.rst``):
 
-========================================= ========= ========= ====== ===========
-Outline                                   Width um  Height um Aspect Utilization
-========================================= ========= ========= ====== ===========
-Built: end channels 8.64 um, band 5.52 um 328.32    129.60    2.53   47.3%
-End channels at the 10 um limit           330.91    129.60    2.55   46.5%
-No logic band, strip of the macros only   328.32    125.28    2.62   51.3%
-3:1 at the lowest height                  375.84    125.28    3.00   38.0%
-========================================= ========= ========= ====== ===========
+========================================= ========= ========= ====== =========== ==============================
+Outline                                   Width um  Height um Aspect Utilization Global route
+========================================= ========= ========= ====== =========== ==============================
+First build: south 4.32, ends 8.64        328.32    129.60    2.53   47.3%       clean
+No band (strip of the macros only)        325.73    125.28    2.60   52.3%       overflow, 326% above tile 2
+Band 3.36 um, ends 4.752 um               320.54    127.44    2.52   52.2%       overflow, 146% in the band
+Band 5.52 um, ends 2.16 um                315.36    129.60    2.43   52.1%       clean, hold cells 8.07%
+South 2.16 um, band 5.52, ends 4.752 um   320.54    127.44    2.52   52.2%       clean (built)
+========================================= ========= ========= ====== =========== ==============================
 
-No outline meets both targets. At 3:1 the top falls to 38%, and the outline
-nearest 52% is 2.62:1. The built outline keeps the logic band, which holds the
-stream registers above their tiles and the buses along the row.
-
-The top's utilization is its own cells and SRAMs over its placement region,
-which is the core less the tiles:
-
-.. code-block:: text
-
-   region      R  = W_b H_b - 8 W H = 42,550.3 - 24,186.5   = 18,363.8 um2
-   own         U  = 2,238.8 + 6,456.4                       = 8,695.2 um2
-   utilization U / R                                        = 47.3% at the floorplan
-
-Scan flops and timing repair raise the own cell area to 3,260 um2 at
-placement, which gives 52.9% by the same rule. All channels are 10 um or
+An outline at 3:1 with the lowest height (125.28 um) would be 375.84 um wide
+and hold the top at 38%. The south channel of 2.16 um holds the DAC registers
+and their hold buffers at about a third of its area. All channels are 10 um or
 narrower.
+
 
 Power
 -----

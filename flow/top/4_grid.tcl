@@ -18,9 +18,19 @@ foreach {layer strap} $grid_straps {
   set order [expr {$first eq "" ? {} : [list -starts_with $first]}]
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$order
 }
-lassign $edge_strap layer width spacing offset
-add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch 1.0 -offset $offset \
-  -number_of_straps 1
+lassign $edge_strap layer width spacing from_top
+lassign [dict get $grid_straps $layer] pitch_width pitch_spacing pitch pitch_offset
+set die_top [expr {[[[ord::get_db_block] getDieArea] yMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set pair [expr {2 * $pitch_width + $pitch_spacing}]
+set last_top [expr {$pitch_offset + floor(($die_top - $pitch_offset - $pair) / $pitch) * $pitch + $pair}]
+set offset [expr {$die_top - $from_top}]
+if {$offset > $last_top + $spacing} {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch 1.0 -offset $offset \
+    -number_of_straps 1
+  puts [format "grid: edge pair on %s at %.3f um" $layer $offset]
+} else {
+  puts [format "grid: no edge pair on %s, the last pair of the pitch ends at %.3f um" $layer $last_top]
+}
 
 # Space the V6 and V8 cuts apart, because pdngen's default arrays break
 # the via spacing rules there.

@@ -37,9 +37,14 @@ set tile_count 8
 # Floorplan
 # Channel widths are multiples of 0.432 um in x and 2.16 um in y, so that
 # every tile sits on the row, site and M4/M5 track grids.
-set south_channel 4.32
-set end_channel 8.64
-set band_height 5.52
+# The south channel holds only the DAC registers, and the band under the
+# SRAMs holds the stream registers and the buses along the row. Narrower
+# bands overflowed at global route above the tiles' north pins. The end
+# channels then give 52% of the region at the start. Each can be set from
+# the environment for a floorplan trial.
+set south_channel [setting_from_env TOP_SOUTH_CHANNEL 2.16]
+set end_channel [setting_from_env TOP_END_CHANNEL 4.752]
+set band_height [setting_from_env TOP_BAND_HEIGHT 5.52]
 set ram_channel 8.64
 set store_west_x 17.28
 set max_channel 10.0
@@ -84,16 +89,22 @@ set pin_layer_vertical M5
 # its M5 pins (y 43.2), so one M6 pair straddles that line, and M7 pairs
 # come every 4.32 um to sit beside the pins of every tile (a tile is 4.5
 # pin pitches wide). The M6 pitch also leaves a pair in the south channel.
-set grid_straps {
-  M5 {0.12 0.072 4.32 1.08}
-  M6 {0.288 0.096 5.76 2.688}
-  M7 {0.544 0.096 4.32 2.064 GROUND}
-  M8 {1.6 1.2 5.6 1.8}
-  M9 {1.6 1.2 10.8 2.0}
-}
+# The M7 offset follows the end channel, so that every pair keeps its place
+# 2.064 um from a tile's west edge.
+# The M6 offset follows the south channel in the same way.
+set m7_offset [expr {fmod($end_channel + 2.064, 4.32)}]
+set m6_offset [expr {$south_channel - 1.632}]
+set grid_straps [list \
+  M5 {0.12 0.072 4.32 1.08} \
+  M6 [list 0.288 0.096 5.76 [format %.3f $m6_offset]] \
+  M7 [list 0.544 0.096 4.32 [format %.3f $m7_offset] GROUND] \
+  M8 {1.6 1.2 5.6 1.8} \
+  M9 {1.6 1.2 10.8 2.0} \
+]
 
-# One more M6 pair under the top edge, above the last pair of the pitch
-set edge_strap {M6 0.288 0.096 128.448}
+# One more M6 pair 1.152 um under the top edge, where the last pair of the
+# pitch leaves room for it
+set edge_strap {M6 0.288 0.096 1.152}
 
 # Straps over the SRAMs, from their corner. The macros draw their current
 # from the middle of their M4 pins, so M5 and M6 are denser there.
