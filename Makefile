@@ -27,8 +27,12 @@ $(STAMPS)/%.sha256: % stamp-always
 .PHONY: stamp-always
 stamp-always:
 
-# Keep stamps and the stages between them
-.SECONDARY:
+# Treat no file as intermediate, so that none is deleted and every stamp is
+# updated on its own. With .SECONDARY and no names, make 4.4 marks every file
+# intermediate, and a stamp first reached below a target that does not exist
+# yet keeps that mark. Make then judges the stamp by its prerequisites, among
+# them the phony stamp-always, and redoes every stage that lists it.
+.NOTINTERMEDIATE:
 
 include tools/synth.mk
 include tools/pnr.mk
