@@ -103,9 +103,74 @@ the redone stages and the timing runs that followed them took a large part. The 
 rewritten with the same content: make's debug output gives each stage's
 remake as "due to: unknown reasons", with every prerequisite stamp older than
 the stage's database. A small makefile with the same stamp rule did not show
-it, and the cause is not found yet. A second ``make`` after the redo does
-nothing.
+it. A second ``make`` after the redo does nothing. The cause and its fix are
+given in "Stages redone by the checks" below.
 
 ``.ci/run`` then passed from a clean clone of commit 45154be with an empty
 HOME, in 9 min 17 s, and again from a clean clone of 6ee1ec5 in 8 min 43 s,
 with ``check-sync`` (SYNC PASS) and ``check-sync-bad`` (caught) in it.
+
+Stages redone by the checks
+---------------------------
+
+The Makefile declared ``.SECONDARY:`` without names to keep its stamps. Make
+4.4 (4.4.1 here) takes this to mean that every file is intermediate. Make
+drops the mark from an existing file when it reads the file's date before
+looking for a rule for it, which is the normal order. Below a target that does
+not exist yet, make checks the prerequisites without reading their dates
+first, so a stamp first met there keeps the mark for the rest of that make. In
+the third run above, the timing results did not exist yet when the checks
+first ran, because the first ``make signoff`` had stopped in the tile's
+sign-off.
+
+Make does not update an intermediate stamp on its own. It checks the stamp's
+prerequisites against the stage that lists the stamp instead, and the phony
+``stamp-always`` is always out of date, so the stage is redone. No prerequisite
+of the stage is newer, which is why make gives "unknown reasons". The
+identical netlist of that run was not needed for the redo.
+
+The Makefile now declares ``.NOTINTERMEDIATE:`` (commit 20e59f0). No file is
+then intermediate, none is deleted, and every stamp is judged by its own date
+and content. ``make check-rebuild`` runs ``make signoff`` on a copy of the
+tracked files, with stand-in programs that write the flow's outputs at once.
+Of the project's own checks only the five timing and size checks are run,
+because the others need the real programs or their results. The counts below are the stand-ins' runs in one
+``make signoff``. The timing results were removed before the run with the new
+top RTL, as they were missing in the third run. For new netlists both
+Makefiles gave 52 runs, each step once.
+
+========================================== ================ =========================
+Run of ``make signoff``                    ``.SECONDARY:``  ``.NOTINTERMEDIATE:``
+========================================== ================ =========================
+from an empty build folder                 166 (139 layout) 52 (31 layout), each once
+second run                                 0                0
+new top RTL, same netlist                  133 (108 layout) 18 (synthesis and timing)
+second run                                 0                0
+========================================== ================ =========================
+
+``make check-rebuild-bad`` puts ``.SECONDARY:`` back into the copy and fails,
+as it must::
+
+   rebuild: build from an empty folder: 166 runs, 139 layout stages, 34 steps run more than once
+   REBUILD FAIL: build from an empty folder: steps run more than once
+   REBUILD FAIL: 108 layout stages redone for a netlist that did not change
+
+On the working build, with both levels, views and timing results complete,
+``make --debug=why views`` took 7 s and ``make --debug=why check-flat-timing
+check-views check-clock check-cells`` 8 s with the new Makefile. Neither
+remade a stage, a view or a timing result. Then the timing result
+``build/timing/layout/tile.tsv`` was moved aside. The old Makefile redid the
+tile's synthesis at once (its programs were replaced by ``false`` to stop it
+there)::
+
+   tools/synth.mk:23: update target 'build/assens_tile/synth.v' due to: unknown reasons
+
+With the new Makefile, ``make --debug=why check-cells`` remade only that
+result, in 8 s, byte-identical to the one moved aside. Each of the five timing
+and size checks then ran in a sub-make of its own, as ``make signoff`` runs
+them, in 26 s together, and none remade anything. ``check-utilization`` still
+fails on the aspect.
+
+A full ``make signoff`` of the working build was not run again. Every make
+still reads each stamped file to compare its digest, which is part of the
+seconds above.
