@@ -2,7 +2,6 @@
 
 PNR_TOOL ?= laypnr
 PNR_FLAGS ?= -exit -no_splash
-PICTURE_TOOL ?= openroad
 STREAM_TOOL ?= $(PYTHON_EXE)
 
 # Bound the skew of the tile's tree, which the tree builder would otherwise
@@ -66,11 +65,6 @@ $(TILE_FINAL)/assens_tile.lef: $(call content,$(TILE_FINAL)/assens_tile_SS.lib) 
 # The placed stage also writes a DEF, a netlist and an abstract
 $(TILE_BUILD)/assens_tile.def $(TILE_BUILD)/assens_tile.lef: $(call content,$(TILE_BUILD)/9_detail_place.odb) ;
 
-$(TILE_BUILD)/tile_placed.png: $(call content,$(TILE_BUILD)/assens_tile.def flow/tile/picture.tcl)
-	@echo "picture of the placed tile"
-	@QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash flow/tile/picture.tcl \
-		> $(TILE_BUILD)/logs/picture.log 2>&1 || { tail -n 30 $(TILE_BUILD)/logs/picture.log; exit 1; }
-
 $(TILE_BUILD)/reports/placed_hold_ff.rpt: $(call content,$(TILE_BUILD)/9_detail_place.odb flow/tile/report_hold.tcl $(TILE_COMMON) $(TILE_SDC))
 	@echo "hold at FF on the placed tile"
 	@$(PNR_TOOL) $(PNR_FLAGS) -log $(TILE_BUILD)/logs/report_hold.log flow/tile/report_hold.tcl > /dev/null 2>&1 \
@@ -91,11 +85,10 @@ $(TILE_VIEW_CORNERS:%=$(TILE_BUILD)/reports/views_%_layout.tsv): $(TILE_BUILD)/r
 	@VIEW_CORNER=$* VIEW_SIDE=layout $(PNR_TOOL) $(PNR_FLAGS) -log $(TILE_BUILD)/logs/report_views_$*_layout.log flow/tile/report_views.tcl \
 		> /dev/null 2>&1 || { tail -n 30 $(TILE_BUILD)/logs/report_views_$*_layout.log; exit 1; }
 
-.PHONY: tile-floorplan tile-place tile-picture tile-hold tile-clock tile-route tile-final tile-views \
+.PHONY: tile-floorplan tile-place tile-hold tile-clock tile-route tile-final tile-views \
 	tile-report tile-cells tile-views-check tile-clean-layout
 tile-floorplan: $(TILE_BUILD)/4_grid.odb
 tile-place: $(TILE_BUILD)/9_detail_place.odb
-tile-picture: $(TILE_BUILD)/tile_placed.png
 tile-hold: $(TILE_BUILD)/reports/placed_hold_ff.rpt
 tile-clock: $(TILE_BUILD)/11_repair_timing.odb
 tile-route: $(TILE_BUILD)/13_detail_route.odb

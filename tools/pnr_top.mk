@@ -2,7 +2,6 @@
 
 PNR_TOOL ?= laypnr
 PNR_FLAGS ?= -exit -no_splash
-PICTURE_TOOL ?= openroad
 STREAM_TOOL ?= $(PYTHON_EXE)
 
 # Bound the skew of the top's tree, which the tree builder would otherwise
@@ -70,10 +69,13 @@ $(TOP_FINAL)/assens_tx.gds: $(call content,$(TOP_FINAL)/assens_tx.def $(TILE_BUI
 		> $(TOP_BUILD)/logs/stream.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/stream.log; exit 1; }
 	@grep -h -E '^(cells|blocks|wrote)' $(TOP_BUILD)/logs/stream.log
 
-$(TOP_BUILD)/top_placed.png: $(call content,$(TOP_BUILD)/assens_tx.def flow/top/picture.tcl)
-	@echo "picture of the placed top"
-	@QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash flow/top/picture.tcl \
-		> $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/picture.log; exit 1; }
+# Capacity and usage of every gcell that global routing left in its
+# database, for the congestion map
+$(TOP_BUILD)/reports/congestion_map.csv: $(call content,$(TOP_BUILD)/12_global_route.odb flow/top/report_congestion.tcl $(TOP_SCRIPTS))
+	@echo "top congestion map, log in $(TOP_BUILD)/logs/report_congestion.log"
+	@$(PNR_TOOL) $(PNR_FLAGS) -log $(TOP_BUILD)/logs/report_congestion.log flow/top/report_congestion.tcl > /dev/null 2>&1 \
+		|| { tail -n 30 $(TOP_BUILD)/logs/report_congestion.log; exit 1; }
+	@grep -h -E '^congestion' $(TOP_BUILD)/logs/report_congestion.log
 
 # Final clock and slack, each corner in a session of its own
 $(foreach corner,SS FF,$(TOP_BUILD)/reports/final_setup_$(corner).rpt): $(TOP_BUILD)/reports/final_setup_%.rpt: \
@@ -84,10 +86,9 @@ $(foreach corner,SS FF,$(TOP_BUILD)/reports/final_setup_$(corner).rpt): $(TOP_BU
 		> /dev/null 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/report_clock_$*.log; exit 1; }
 	@grep -h -E '^(clock (tile|own|all)|SRAM clock lead|worst slack|tns|top at)' $(TOP_BUILD)/logs/report_clock_$*.log
 
-.PHONY: top-floorplan top-place top-picture top-clock top-route top-final top-report top-cells top-clean-layout
+.PHONY: top-floorplan top-place top-clock top-route top-final top-report top-cells top-clean-layout
 top-floorplan: $(TOP_BUILD)/4_grid.odb
 top-place: $(TOP_BUILD)/9_detail_place.odb
-top-picture: $(TOP_BUILD)/top_placed.png
 top-clock: $(TOP_BUILD)/11_repair_timing.odb
 top-route: $(TOP_BUILD)/13_detail_route.odb
 top-final: $(TOP_FINAL)/assens_tx.def $(TOP_FINAL)/assens_tx.v $(TOP_FINAL)/assens_tx.spef $(TOP_FINAL)/assens_tx.gds
