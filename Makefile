@@ -97,12 +97,38 @@ check-layout-bad: build
 	fi; \
 	echo "check-layout-bad: every check failed as it must"
 
-# Layout picture of the README, committed with this generator
-doc/figures/assens_tx_routed.png: $(call content,build/top/final/assens_tx.def flow/top/picture_routed.tcl)
-	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -exit -no_splash flow/top/picture_routed.tcl
+# Layout pictures, committed with their generator
+FIGURES = doc/figures
+PICTURE = $(PYTHON) flow/common/picture.py
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+BLOCK_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(TILE_BUILD)/final/assens_tile.lef
+TILE_PICTURE = --level tile --scale 0.08 --legend right --lef $(CELL_LEFS)
+TOP_PICTURE = --level top --scale 0.21 --columns 4 --lef $(CELL_LEFS) $(BLOCK_LEFS)
 
-.PHONY: picture
-picture: doc/figures/assens_tx_routed.png
+$(FIGURES)/assens_tile_placed.png: $(call content,$(TILE_BUILD)/assens_tile.def flow/common/picture.py)
+	$(PICTURE) layout $(TILE_PICTURE) --caption "placed tile" $(TILE_BUILD)/assens_tile.def $@
+
+$(FIGURES)/assens_tile_routed.png: $(call content,$(TILE_FINAL)/assens_tile.def flow/common/picture.py)
+	$(PICTURE) layout $(TILE_PICTURE) --routed --caption "routed tile" $(TILE_FINAL)/assens_tile.def $@
+
+$(FIGURES)/assens_tx_placed.png: $(call content,$(TOP_BUILD)/assens_tx.def $(TILE_BUILD)/final/assens_tile.lef flow/common/picture.py)
+	$(PICTURE) layout $(TOP_PICTURE) --caption "placed top" $(TOP_BUILD)/assens_tx.def $@
+
+# The routed top is written with a coarser colour step to stay small
+$(FIGURES)/assens_tx_routed.png: $(call content,$(TOP_FINAL)/assens_tx.def $(TILE_BUILD)/final/assens_tile.lef flow/common/picture.py)
+	$(PICTURE) layout $(TOP_PICTURE) --routed --step 8 --caption "routed top" $(TOP_FINAL)/assens_tx.def $@
+
+$(FIGURES)/assens_tx_congestion.png: $(call content,$(TOP_BUILD)/reports/congestion_map.csv $(TOP_BUILD)/assens_tx.def \
+		$(TILE_BUILD)/final/assens_tile.lef flow/common/picture.py)
+	$(PICTURE) congestion --scale 0.19 --step 4 --lef $(BLOCK_LEFS) --caption "global route of the top" \
+		$(TOP_BUILD)/reports/congestion_map.csv $(TOP_BUILD)/assens_tx.def $@
+
+PICTURES = $(foreach name,assens_tile_placed assens_tile_routed assens_tx_placed assens_tx_routed assens_tx_congestion,$(FIGURES)/$(name).png)
+
+.PHONY: picture tile-picture top-picture
+picture: $(PICTURES)
+tile-picture: $(FIGURES)/assens_tile_placed.png
+top-picture: $(FIGURES)/assens_tx_placed.png
 
 # Full sign-off of both levels and the project's own checks
 SIGNOFF_JOBS ?= 4
