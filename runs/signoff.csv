@@ -17,16 +17,16 @@ assens_tile,wire_length_um,58711.5
 assens_tx,bench_adopt_cycles,0
 assens_tx,bench_dac_samples_per_cycle,16
 assens_tx,bench_update_cycles,8131
-assens_tx,cell_area_um2,3537.46
-assens_tx,core_area_um2,42550.3
-assens_tx,die_area_um2,42550.3
+assens_tx,cell_area_um2,3529.29
+assens_tx,core_area_um2,40850.1
+assens_tx,die_area_um2,40850.1
 assens_tx,excepted_endpoints,2776
 assens_tx,exceptions,26
-assens_tx,hold_slack_ns,0.007136
+assens_tx,hold_slack_ns,0.008369
 assens_tx,max_delays_ns,1
 assens_tx,period_ns,1
-assens_tx,power_mw,146.626
-assens_tx,setup_slack_ns,0.077516
+assens_tx,power_mw,146.782
+assens_tx,setup_slack_ns,0.061183
 assens_tx,synth_cells,15046
 assens_tx,timed_endpoints,26160
-assens_tx,wire_length_um,431178
+assens_tx,wire_length_um,435013
