@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. common report.tcl]
 set build_dir $::env(TILE_BUILD)
 
 read_physical_views
-read_db $build_dir/14_finish.odb
+read_db $build_dir/15_finish.odb
 
 # Sum cells and area by flavor, leaving out fill and taps. Hold cells are
 # the hold repair's own instances and every delay cell, since repair also

@@ -12,7 +12,7 @@ set corner $::env(REPORT_CORNER)
 
 # Time the final layout with one corner loaded, as sign-off does
 set ::clock_tree_built 1
-open_final_corner $build_dir/14_finish.odb $::env(TILE_SDC) $final_dir/assens_tile.spef $corner
+open_final_corner $build_dir/15_finish.odb $::env(TILE_SDC) $final_dir/assens_tile.spef $corner
 
 # Report insertion, spread and skew of the tree
 stage_banner "clock tree at $corner"

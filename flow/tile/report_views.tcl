@@ -19,7 +19,7 @@ set ::clock_tree_built 0
 
 if {$side eq "layout"} {
   stage_banner "layout at $corner"
-  open_final_corner $build_dir/14_finish.odb $::env(TILE_SDC) $final_dir/assens_tile.spef $corner
+  open_final_corner $build_dir/15_finish.odb $::env(TILE_SDC) $final_dir/assens_tile.spef $corner
 } else {
   # Wrap the view in a netlist with the tile's own ports
   stage_banner "view at $corner"

@@ -5,7 +5,7 @@ source [file join $project_root flow common report.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
 read_physical_views
-read_db $build_dir/14_finish.odb
+read_db $build_dir/15_finish.odb
 
 stage_banner "cell mix"
 lassign [report_hold_share $build_dir/hold_cells.txt] hold_share slvt_share

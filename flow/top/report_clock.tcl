@@ -13,7 +13,7 @@ set corner $::env(REPORT_CORNER)
 set ::clock_tree_built 1
 read_timing_views $corner
 read_macro_timing $corner
-read_db $build_dir/14_finish.odb
+read_db $build_dir/15_finish.odb
 read_sdc $sdc_file
 read_wire_rc
 set_propagated_clock [all_clocks]

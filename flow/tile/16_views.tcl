@@ -13,7 +13,7 @@ set corner $::env(VIEW_CORNER)
 set ::block_views 1
 set ::clock_tree_built 1
 stage_banner "layout at $corner"
-open_final_corner $build_dir/14_finish.odb $::env(TILE_SDC) $final_dir/assens_tile.spef $corner
+open_final_corner $build_dir/15_finish.odb $::env(TILE_SDC) $final_dir/assens_tile.spef $corner
 report_worst_slack -max
 report_worst_slack -min
 

@@ -6,11 +6,11 @@ set_thread_count 4
 set final_dir $build_dir/final
 file mkdir $final_dir
 
-open_top_stage 13_detail_route
+open_top_stage 14_eco
 
 # Fill the rows
 stage_banner "fill"
 fill_rows
 
 # Write the final views and extract
-write_final_views $build_dir/14_finish.odb $final_dir assens_tx
+write_final_views $build_dir/15_finish.odb $final_dir assens_tx

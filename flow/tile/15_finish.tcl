@@ -8,7 +8,7 @@ set build_dir $::env(TILE_BUILD)
 set final_dir $build_dir/final
 file mkdir $final_dir
 
-open_stage $build_dir/13_detail_route.odb $::env(TILE_SDC)
+open_stage $build_dir/14_eco.odb $::env(TILE_SDC)
 
 # Fill the rows
 stage_banner "fill"
@@ -19,4 +19,4 @@ stage_banner "scan chains"
 scan_trace_chains scan_in scan_out 2
 
 # Write the final views and extract
-write_final_views $build_dir/14_finish.odb $final_dir assens_tile
+write_final_views $build_dir/15_finish.odb $final_dir assens_tile
