@@ -13,7 +13,7 @@ TILE_BUILD ?= build/tile
 TILE_NETLIST ?= build/assens_tile/synth.v
 TILE_SDC ?= constraints/assens_tile.func.sdc
 TILE_STAGES = 1_floorplan 2_pins 3_taps 4_grid 5_scan 6_global_place 7_stitch 8_repair 9_detail_place \
-	10_clock_tree 11_repair_timing 12_global_route 13_detail_route 14_finish
+	10_clock_tree 11_repair_timing 12_global_route 13_detail_route 14_eco 15_finish
 TILE_COMMON = $(wildcard flow/common/*.tcl)
 
 export TILE_BUILD TILE_NETLIST TILE_SDC CTS_ARGS
@@ -23,7 +23,7 @@ $(TILE_STAGES:%=$(TILE_BUILD)/%.odb): $(TILE_BUILD)/%.odb: $(call content,flow/t
 	@echo "layout stage $*, log in $(TILE_BUILD)/logs/$*.log"
 	@$(PNR_TOOL) $(PNR_FLAGS) -log $(TILE_BUILD)/logs/$*.log flow/tile/$*.tcl > /dev/null 2>&1 \
 		|| { tail -n 30 $(TILE_BUILD)/logs/$*.log; exit 1; }
-	@grep -h -E '^(floorplan|relay|scan|wns|tns|Design area|clock|cells|overflow|violations)' $(TILE_BUILD)/logs/$*.log || true
+	@grep -h -E '^(floorplan|relay|scan|wns|tns|Design area|clock|cells|overflow|violations|eco)' $(TILE_BUILD)/logs/$*.log || true
 
 $(TILE_BUILD)/1_floorplan.odb: $(call content,$(TILE_NETLIST))
 $(TILE_BUILD)/2_pins.odb: $(call content,$(TILE_BUILD)/1_floorplan.odb)
@@ -38,11 +38,12 @@ $(TILE_BUILD)/10_clock_tree.odb: $(call content,$(TILE_BUILD)/9_detail_place.odb
 $(TILE_BUILD)/11_repair_timing.odb: $(call content,$(TILE_BUILD)/10_clock_tree.odb)
 $(TILE_BUILD)/12_global_route.odb: $(call content,$(TILE_BUILD)/11_repair_timing.odb)
 $(TILE_BUILD)/13_detail_route.odb: $(call content,$(TILE_BUILD)/12_global_route.odb)
-$(TILE_BUILD)/14_finish.odb: $(call content,$(TILE_BUILD)/13_detail_route.odb)
+$(TILE_BUILD)/14_eco.odb: $(call content,$(TILE_BUILD)/13_detail_route.odb)
+$(TILE_BUILD)/15_finish.odb: $(call content,$(TILE_BUILD)/14_eco.odb)
 
 # The finish writes the final DEF, netlist and SPEF
 TILE_FINAL = $(TILE_BUILD)/final
-$(TILE_FINAL)/assens_tile.def $(TILE_FINAL)/assens_tile.v $(TILE_FINAL)/assens_tile.spef: $(call content,$(TILE_BUILD)/14_finish.odb) ;
+$(TILE_FINAL)/assens_tile.def $(TILE_FINAL)/assens_tile.v $(TILE_FINAL)/assens_tile.spef: $(call content,$(TILE_BUILD)/15_finish.odb) ;
 
 # Stream the final DEF with the platform's layer map and cell layouts
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -57,10 +58,10 @@ $(TILE_FINAL)/assens_tile.gds: $(call content,$(TILE_FINAL)/assens_tile.def flow
 # Each corner's view is written in a session of its own
 TILE_VIEW_CORNERS = SS TT FF
 $(TILE_VIEW_CORNERS:%=$(TILE_FINAL)/assens_tile_%.lib): $(TILE_FINAL)/assens_tile_%.lib: \
-		$(call content,$(TILE_BUILD)/14_finish.odb $(TILE_FINAL)/assens_tile.spef flow/tile/15_views.tcl $(TILE_COMMON) $(TILE_SDC))
-	@echo "timing view at $*, log in $(TILE_BUILD)/logs/15_views_$*.log"
-	@VIEW_CORNER=$* $(PNR_TOOL) $(PNR_FLAGS) -log $(TILE_BUILD)/logs/15_views_$*.log flow/tile/15_views.tcl > /dev/null 2>&1 \
-		|| { tail -n 30 $(TILE_BUILD)/logs/15_views_$*.log; exit 1; }
+		$(call content,$(TILE_BUILD)/15_finish.odb $(TILE_FINAL)/assens_tile.spef flow/tile/16_views.tcl $(TILE_COMMON) $(TILE_SDC))
+	@echo "timing view at $*, log in $(TILE_BUILD)/logs/16_views_$*.log"
+	@VIEW_CORNER=$* $(PNR_TOOL) $(PNR_FLAGS) -log $(TILE_BUILD)/logs/16_views_$*.log flow/tile/16_views.tcl > /dev/null 2>&1 \
+		|| { tail -n 30 $(TILE_BUILD)/logs/16_views_$*.log; exit 1; }
 $(TILE_FINAL)/assens_tile.lef: $(call content,$(TILE_FINAL)/assens_tile_SS.lib) ;
 
 # The placed stage also writes a DEF, a netlist and an abstract
@@ -78,7 +79,7 @@ $(TILE_BUILD)/reports/placed_hold_ff.rpt: $(call content,$(TILE_BUILD)/9_detail_
 
 # Final clock and slack, each corner in a session of its own
 $(foreach corner,SS FF,$(TILE_BUILD)/reports/final_setup_$(corner).rpt): $(TILE_BUILD)/reports/final_setup_%.rpt: \
-		$(call content,$(TILE_BUILD)/14_finish.odb $(TILE_FINAL)/assens_tile.spef flow/tile/report_clock.tcl $(TILE_COMMON) $(TILE_SDC))
+		$(call content,$(TILE_BUILD)/15_finish.odb $(TILE_FINAL)/assens_tile.spef flow/tile/report_clock.tcl $(TILE_COMMON) $(TILE_SDC))
 	@echo "clock and timing at $*, log in $(TILE_BUILD)/logs/report_clock_$*.log"
 	@REPORT_CORNER=$* $(PNR_TOOL) $(PNR_FLAGS) -log $(TILE_BUILD)/logs/report_clock_$*.log flow/tile/report_clock.tcl > /dev/null 2>&1 \
 		|| { tail -n 30 $(TILE_BUILD)/logs/report_clock_$*.log; exit 1; }
@@ -86,24 +87,25 @@ $(foreach corner,SS FF,$(TILE_BUILD)/reports/final_setup_$(corner).rpt): $(TILE_
 
 # Port slacks of the layout for the view check, timed from the clock port
 $(TILE_VIEW_CORNERS:%=$(TILE_BUILD)/reports/views_%_layout.tsv): $(TILE_BUILD)/reports/views_%_layout.tsv: \
-		$(call content,$(TILE_BUILD)/14_finish.odb $(TILE_FINAL)/assens_tile.spef flow/tile/report_views.tcl $(TILE_COMMON) $(TILE_SDC))
+		$(call content,$(TILE_BUILD)/15_finish.odb $(TILE_FINAL)/assens_tile.spef flow/tile/report_views.tcl $(TILE_COMMON) $(TILE_SDC))
 	@echo "port slacks of the layout at $*, log in $(TILE_BUILD)/logs/report_views_$*_layout.log"
 	@VIEW_CORNER=$* VIEW_SIDE=layout $(PNR_TOOL) $(PNR_FLAGS) -log $(TILE_BUILD)/logs/report_views_$*_layout.log flow/tile/report_views.tcl \
 		> /dev/null 2>&1 || { tail -n 30 $(TILE_BUILD)/logs/report_views_$*_layout.log; exit 1; }
 
 .PHONY: tile-floorplan tile-place tile-picture tile-hold tile-clock tile-route tile-final tile-views \
-	tile-report tile-cells tile-views-check tile-clean-layout
+	tile-report tile-cells tile-views-check tile-eco tile-clean-layout
 tile-floorplan: $(TILE_BUILD)/4_grid.odb
 tile-place: $(TILE_BUILD)/9_detail_place.odb
 tile-picture: $(TILE_BUILD)/tile_placed.png
 tile-hold: $(TILE_BUILD)/reports/placed_hold_ff.rpt
 tile-clock: $(TILE_BUILD)/11_repair_timing.odb
 tile-route: $(TILE_BUILD)/13_detail_route.odb
+tile-eco: $(TILE_BUILD)/14_eco.odb
 tile-final: $(TILE_FINAL)/assens_tile.def $(TILE_FINAL)/assens_tile.gds $(TILE_FINAL)/assens_tile.spef
 tile-views: $(TILE_FINAL)/assens_tile.lef $(foreach corner,SS TT FF,$(TILE_FINAL)/assens_tile_$(corner).lib)
 tile-report: $(foreach corner,SS FF,$(TILE_BUILD)/reports/final_setup_$(corner).rpt) tile-cells
 
-tile-cells: $(TILE_BUILD)/14_finish.odb flow/tile/report_cells.tcl
+tile-cells: $(TILE_BUILD)/15_finish.odb flow/tile/report_cells.tcl
 	@$(PNR_TOOL) $(PNR_FLAGS) -log $(TILE_BUILD)/logs/report_cells.log flow/tile/report_cells.tcl > /dev/null 2>&1 \
 		|| { tail -n 12 $(TILE_BUILD)/logs/report_cells.log; exit 1; }
 	@grep -h -E '^(cells|hold|slvt|tile cells)' $(TILE_BUILD)/logs/report_cells.log
@@ -116,6 +118,33 @@ tile-views-check: $(foreach corner,SS TT FF,$(TILE_BUILD)/reports/views_$(corner
 		grep -h -E '^view' $(TILE_BUILD)/logs/report_views_$${corner}_view.log | tail -n 24; \
 		[ $$status -eq 0 ] || exit 1; \
 	done
+
+# The ECO stage on a copy of the routed tile with slowed setup paths and
+# hastened hold paths, which it must mend. The bad input holds the slowed
+# cells under dont_touch, so that the stage must fail.
+ECO_CHECK ?= build/checks/eco-tile
+.PHONY: check-eco-tile check-eco-tile-bad
+check-eco-tile: $(TILE_BUILD)/13_detail_route.odb
+	@rm -rf $(ECO_CHECK)
+	@mkdir -p $(ECO_CHECK)/logs
+	@cp $< $(ECO_CHECK)/13_detail_route.odb
+	@echo "faults in a copy of the routed tile, log in $(ECO_CHECK)/logs/fault.log"
+	@TILE_BUILD=$(ECO_CHECK) $(PNR_TOOL) $(PNR_FLAGS) -log $(ECO_CHECK)/logs/fault.log scripts/eco_fault.tcl > /dev/null 2>&1 \
+		|| { tail -n 30 $(ECO_CHECK)/logs/fault.log; exit 1; }
+	@grep -h -E '^(eco|fault)' $(ECO_CHECK)/logs/fault.log
+	@grep -q -E '^eco fault: misses setup [1-9][0-9]*, hold [1-9]' $(ECO_CHECK)/logs/fault.log \
+		|| { echo "ECO CHECK FAIL: the faults made no setup and hold misses"; exit 1; }
+	@echo "ECO stage on the copy, log in $(ECO_CHECK)/logs/14_eco.log"
+	@TILE_BUILD=$(ECO_CHECK) $(PNR_TOOL) $(PNR_FLAGS) -log $(ECO_CHECK)/logs/14_eco.log flow/tile/14_eco.tcl > /dev/null 2>&1; \
+		status=$$?; grep -h -E '^(eco|Error)' $(ECO_CHECK)/logs/14_eco.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^eco changes: ' $(ECO_CHECK)/logs/14_eco.log; then \
+			echo "ECO CHECK FAIL: the stage ended with exit $$status"; exit 1; \
+		fi
+	@echo "check-eco-tile: every miss mended"
+
+check-eco-tile-bad: $(TILE_BUILD)/13_detail_route.odb
+	@FAULT_FIXED=1 FAULT_SETUP_PATHS=8 FAULT_SETUP_CELLS=60 scripts/expect_failure.sh '^ECO CHECK FAIL: the stage ended' \
+		build/checks/bad/eco-tile.log $(MAKE) --no-print-directory check-eco-tile ECO_CHECK=build/checks/eco-tile-bad
 
 tile-clean-layout:
 	rm -rf $(TILE_BUILD)

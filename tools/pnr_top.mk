@@ -16,7 +16,7 @@ TOP_SDC ?= constraints/assens_tx.func.sdc
 TOP_FINAL = $(TOP_BUILD)/final
 TOP_SCRIPTS = flow/top/settings.tcl flow/top/clock.tcl flow/top/repair.tcl flow/top/scan.tcl $(wildcard flow/common/*.tcl)
 TOP_STAGES = 1_floorplan 2_pins 3_taps 4_grid 5_scan 6_global_place 7_stitch 8_repair 9_detail_place \
-	10_clock_tree 11_repair_timing 12_global_route 13_detail_route 14_finish
+	10_clock_tree 11_repair_timing 12_global_route 13_detail_route 14_eco 15_finish
 
 # Every stage reads the tile's final abstract and the clock tree and later
 # stages its views
@@ -32,7 +32,7 @@ $(TOP_STAGES:%=$(TOP_BUILD)/%.odb): $(TOP_BUILD)/%.odb: $(call content,flow/top/
 		$(PNR_TOOL) $(PNR_FLAGS) -log $(TOP_BUILD)/logs/$*.log flow/top/$*.tcl > /dev/null 2>&1 \
 		|| { tail -n 30 $(TOP_BUILD)/logs/$*.log; exit 1; }
 	@cat $(TOP_BUILD)/logs/$*.time
-	@grep -h -E '^(floorplan|scan|clock|SRAM clock lead|hold|own|slvt|router|abutted|grid:|worst|tns|Design area|cells total)' \
+	@grep -h -E '^(floorplan|scan|clock|SRAM clock lead|hold|own|slvt|router|abutted|grid:|worst|tns|Design area|cells total|eco)' \
 		$(TOP_BUILD)/logs/$*.log || true
 
 $(TOP_BUILD)/1_floorplan.odb: $(call content,$(TOP_NETLIST))
@@ -48,12 +48,13 @@ $(TOP_BUILD)/10_clock_tree.odb: $(call content,$(TOP_BUILD)/9_detail_place.odb)
 $(TOP_BUILD)/11_repair_timing.odb: $(call content,$(TOP_BUILD)/10_clock_tree.odb)
 $(TOP_BUILD)/12_global_route.odb: $(call content,$(TOP_BUILD)/11_repair_timing.odb)
 $(TOP_BUILD)/13_detail_route.odb: $(call content,$(TOP_BUILD)/12_global_route.odb)
-$(TOP_BUILD)/14_finish.odb: $(call content,$(TOP_BUILD)/13_detail_route.odb)
+$(TOP_BUILD)/14_eco.odb: $(call content,$(TOP_BUILD)/13_detail_route.odb)
+$(TOP_BUILD)/15_finish.odb: $(call content,$(TOP_BUILD)/14_eco.odb)
 
 # The placed stage also writes a DEF and a netlist, the finish the final
 # DEF, netlist and SPEF
 $(TOP_BUILD)/assens_tx.def $(TOP_BUILD)/assens_tx.placed.v: $(call content,$(TOP_BUILD)/9_detail_place.odb) ;
-$(TOP_FINAL)/assens_tx.def $(TOP_FINAL)/assens_tx.v $(TOP_FINAL)/assens_tx.spef: $(call content,$(TOP_BUILD)/14_finish.odb) ;
+$(TOP_FINAL)/assens_tx.def $(TOP_FINAL)/assens_tx.v $(TOP_FINAL)/assens_tx.spef: $(call content,$(TOP_BUILD)/15_finish.odb) ;
 
 # Stream the final DEF with the cells' and the tiles' layouts. The kit ships
 # no layout of its fakeram macros, which stay empty cells.
@@ -77,23 +78,24 @@ $(TOP_BUILD)/top_placed.png: $(call content,$(TOP_BUILD)/assens_tx.def flow/top/
 
 # Final clock and slack, each corner in a session of its own
 $(foreach corner,SS FF,$(TOP_BUILD)/reports/final_setup_$(corner).rpt): $(TOP_BUILD)/reports/final_setup_%.rpt: \
-		$(call content,$(TOP_FINAL)/assens_tx.spef $(TOP_BUILD)/14_finish.odb flow/top/report_clock.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
+		$(call content,$(TOP_FINAL)/assens_tx.spef $(TOP_BUILD)/15_finish.odb flow/top/report_clock.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
 		$(TILE_FINAL_VIEWS))
 	@echo "top clock and timing at $*, log in $(TOP_BUILD)/logs/report_clock_$*.log"
 	@REPORT_CORNER=$* $(PNR_TOOL) $(PNR_FLAGS) -log $(TOP_BUILD)/logs/report_clock_$*.log flow/top/report_clock.tcl \
 		> /dev/null 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/report_clock_$*.log; exit 1; }
 	@grep -h -E '^(clock (tile|own|all)|SRAM clock lead|worst slack|tns|top at)' $(TOP_BUILD)/logs/report_clock_$*.log
 
-.PHONY: top-floorplan top-place top-picture top-clock top-route top-final top-report top-cells top-clean-layout
+.PHONY: top-floorplan top-place top-picture top-clock top-route top-eco top-final top-report top-cells top-clean-layout
 top-floorplan: $(TOP_BUILD)/4_grid.odb
 top-place: $(TOP_BUILD)/9_detail_place.odb
 top-picture: $(TOP_BUILD)/top_placed.png
 top-clock: $(TOP_BUILD)/11_repair_timing.odb
 top-route: $(TOP_BUILD)/13_detail_route.odb
+top-eco: $(TOP_BUILD)/14_eco.odb
 top-final: $(TOP_FINAL)/assens_tx.def $(TOP_FINAL)/assens_tx.v $(TOP_FINAL)/assens_tx.spef $(TOP_FINAL)/assens_tx.gds
 top-report: $(foreach corner,SS FF,$(TOP_BUILD)/reports/final_setup_$(corner).rpt) top-cells
 
-top-cells: $(TOP_BUILD)/14_finish.odb flow/top/report_cells.tcl
+top-cells: $(TOP_BUILD)/15_finish.odb flow/top/report_cells.tcl
 	@$(PNR_TOOL) $(PNR_FLAGS) -log $(TOP_BUILD)/logs/report_cells.log flow/top/report_cells.tcl > /dev/null 2>&1 \
 		|| { tail -n 12 $(TOP_BUILD)/logs/report_cells.log; exit 1; }
 	@grep -h -E '^(own|hold|slvt|top cells)' $(TOP_BUILD)/logs/report_cells.log
