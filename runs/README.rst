@@ -163,3 +163,12 @@ The record of each run is in the file named in the last column.
      - n/a
      - n/a
      - ``own-checks-bad.rst``
+   * - both, ECO stage with no change and on faulty tile and top copies
+     - ECO stage
+     - tile +24.1, top +68.1 (copies +15.2, +14.3)
+     - 0
+     - tile +5.1, top +6.9 (copies +9.7, +10.3)
+     - n/a
+     - 0
+     - tile 2,039.5, top 3,537.5
+     - ``eco-stage.rst``
