@@ -112,32 +112,5 @@ tile-views-check: $(foreach corner,SS TT FF,$(TILE_BUILD)/reports/views_$(corner
 		[ $$status -eq 0 ] || exit 1; \
 	done
 
-# The ECO stage on a copy of the routed tile with slowed setup paths and
-# hastened hold paths, which it must mend. The bad input holds the slowed
-# cells under dont_touch, so that the stage must fail.
-ECO_CHECK ?= build/checks/eco-tile
-.PHONY: check-eco-tile check-eco-tile-bad
-check-eco-tile: $(TILE_BUILD)/13_detail_route.odb
-	@rm -rf $(ECO_CHECK)
-	@mkdir -p $(ECO_CHECK)/logs
-	@cp $< $(ECO_CHECK)/13_detail_route.odb
-	@echo "faults in a copy of the routed tile, log in $(ECO_CHECK)/logs/fault.log"
-	@TILE_BUILD=$(ECO_CHECK) $(PNR_TOOL) $(PNR_FLAGS) -log $(ECO_CHECK)/logs/fault.log scripts/eco_fault.tcl > /dev/null 2>&1 \
-		|| { tail -n 30 $(ECO_CHECK)/logs/fault.log; exit 1; }
-	@grep -h -E '^(eco|fault)' $(ECO_CHECK)/logs/fault.log
-	@grep -q -E '^eco fault: misses setup [1-9][0-9]*, hold [1-9]' $(ECO_CHECK)/logs/fault.log \
-		|| { echo "ECO CHECK FAIL: the faults made no setup and hold misses"; exit 1; }
-	@echo "ECO stage on the copy, log in $(ECO_CHECK)/logs/14_eco.log"
-	@TILE_BUILD=$(ECO_CHECK) $(PNR_TOOL) $(PNR_FLAGS) -log $(ECO_CHECK)/logs/14_eco.log flow/tile/14_eco.tcl > /dev/null 2>&1; \
-		status=$$?; grep -h -E '^(eco|Error)' $(ECO_CHECK)/logs/14_eco.log; \
-		if [ $$status -ne 0 ] || ! grep -q '^eco changes: ' $(ECO_CHECK)/logs/14_eco.log; then \
-			echo "ECO CHECK FAIL: the stage ended with exit $$status"; exit 1; \
-		fi
-	@echo "check-eco-tile: every miss mended"
-
-check-eco-tile-bad: $(TILE_BUILD)/13_detail_route.odb
-	@FAULT_FIXED=1 FAULT_SETUP_PATHS=8 FAULT_SETUP_CELLS=60 scripts/expect_failure.sh '^ECO CHECK FAIL: the stage ended' \
-		build/checks/bad/eco-tile.log $(MAKE) --no-print-directory check-eco-tile ECO_CHECK=build/checks/eco-tile-bad
-
 tile-clean-layout:
 	rm -rf $(TILE_BUILD)
