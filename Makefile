@@ -101,17 +101,6 @@ check-layout-bad: build
 	fi; \
 	echo "check-layout-bad: every check failed as it must"
 
-# Build steps with stand-in programs, each of which must run once, and again
-# only for a changed input; and the same with every file secondary, which must
-# fail
-.PHONY: check-rebuild check-rebuild-bad
-check-rebuild:
-	@tests/rebuild/rebuild_check.sh
-
-check-rebuild-bad:
-	@CHECK_WORK=build/checks/rebuild-bad scripts/expect_failure.sh '^REBUILD FAIL: .*run more than once' \
-		build/checks/bad/rebuild.log tests/rebuild/rebuild_check.sh --secondary
-
 # Layout pictures, committed with their generator
 FIGURES = doc/figures
 PICTURE = $(PYTHON) flow/common/picture.py
@@ -179,8 +168,8 @@ handoff: views
 
 # Continuous integration
 .PHONY: ci
-ci: model bench check-sync check-sync-bad check-rebuild check-rebuild-bad tile-place eqcheck-tile eqcheck-tile-fault early check-layout
+ci: model bench check-sync check-sync-bad tile-place eqcheck-tile eqcheck-tile-fault early check-layout
 
 .PHONY: help
 help:
-	@echo "make model | cases | bench | check-sync | check-rebuild | synth | tile-place | top-place | views | eqcheck-tile | early | check-layout | ci | signoff | picture"
+	@echo "make model | cases | bench | check-sync | synth | tile-place | top-place | views | eqcheck-tile | early | check-layout | ci | signoff | picture"

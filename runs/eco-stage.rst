@@ -53,9 +53,10 @@ slack,electrical`` (13 of 13 electrical and 30 of 30 slack items, setup
 Repair of real misses
 ---------------------
 
-``make check-eco-tile`` copies the routed tile, swaps four LVT cells of the
-worst setup path to RVT and eight buffers and delay cells of the 20 worst
-hold paths to SLVT (``scripts/eco_fault.tcl``). A flavor swap keeps the
+A script that is not kept (tests of the flow scripts are outside the
+project) copied the routed tile, swapped four LVT cells of the worst setup
+path to RVT and eight buffers and delay cells of the 20 worst hold paths to
+SLVT. A flavor swap keeps the
 footprint, so the copy stays routed. The stage then ran on the copy:
 
 ::
@@ -95,7 +96,7 @@ The stage took 19 s at the top.
 Bad input
 ---------
 
-``make check-eco-tile-bad`` slows 56 cells on eight setup paths and marks them
+The same script then slowed 56 cells on eight setup paths and marked them
 dont_touch, which no repair can undo. The stage must then fail, and it did:
 
 ::

@@ -131,8 +131,10 @@ identical netlist of that run was not needed for the redo.
 
 The Makefile now declares ``.NOTINTERMEDIATE:`` (commit 20e59f0). No file is
 then intermediate, none is deleted, and every stamp is judged by its own date
-and content. ``make check-rebuild`` runs ``make signoff`` on a copy of the
-tracked files, with stand-in programs that write the flow's outputs at once.
+and content. The cause and the fix were shown by ``make signoff`` on a copy of
+the tracked files, with stand-in programs that write the flow's outputs at once
+(scratch scripts, not kept, because tests of the build scripts are outside the
+project).
 Of the project's own checks only the five timing and size checks are run,
 because the others need the real programs or their results. The counts below are the stand-ins' runs in one
 ``make signoff``. The timing results were removed before the run with the new
@@ -148,8 +150,8 @@ new top RTL, same netlist                  133 (108 layout) 18 (synthesis and ti
 second run                                 0                0
 ========================================== ================ =========================
 
-``make check-rebuild-bad`` puts ``.SECONDARY:`` back into the copy and fails,
-as it must::
+With ``.SECONDARY:`` put back into the copy, the counting script failed, as
+it must::
 
    rebuild: build from an empty folder: 166 runs, 139 layout stages, 34 steps run more than once
    REBUILD FAIL: build from an empty folder: steps run more than once
