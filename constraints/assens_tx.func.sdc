@@ -13,7 +13,13 @@ set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # Model port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A session that writes the block's timing views sets ::block_views to 1 and
+# so leaves the clocks undriven, because the views would add the driver's
+# delay to every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::block_views] || !$::block_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {dsp_clk apb_clk}]
+}
 set_load 5 [all_outputs]
 
 # Derate cells and nets
