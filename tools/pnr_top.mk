@@ -70,6 +70,19 @@ $(TOP_FINAL)/assens_tx.gds: $(call content,$(TOP_FINAL)/assens_tx.def $(TILE_BUI
 		> $(TOP_BUILD)/logs/stream.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/stream.log; exit 1; }
 	@grep -h -E '^(cells|blocks|wrote)' $(TOP_BUILD)/logs/stream.log
 
+# Each corner's view of the block is written in a session of its own, and
+# the abstract with the slow corner's
+TOP_VIEW_CORNERS = SS TT FF
+$(TOP_VIEW_CORNERS:%=$(TOP_FINAL)/assens_tx_%.lib): $(TOP_FINAL)/assens_tx_%.lib: \
+		$(call content,$(TOP_BUILD)/14_finish.odb $(TOP_FINAL)/assens_tx.spef flow/top/15_views.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
+		$(TILE_BUILD)/final/assens_tile.lef $(TILE_BUILD)/final/assens_tile_%.lib)
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "block timing view at $*, log in $(TOP_BUILD)/logs/15_views_$*.log"
+	@VIEW_CORNER=$* $(PNR_TOOL) $(PNR_FLAGS) -log $(TOP_BUILD)/logs/15_views_$*.log flow/top/15_views.tcl > /dev/null 2>&1 \
+		|| { tail -n 30 $(TOP_BUILD)/logs/15_views_$*.log; exit 1; }
+	@grep -h -E '^(worst slack|abstract)' $(TOP_BUILD)/logs/15_views_$*.log
+$(TOP_FINAL)/assens_tx.lef: $(call content,$(TOP_FINAL)/assens_tx_SS.lib) ;
+
 $(TOP_BUILD)/top_placed.png: $(call content,$(TOP_BUILD)/assens_tx.def flow/top/picture.tcl)
 	@echo "picture of the placed top"
 	@QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash flow/top/picture.tcl \
@@ -84,13 +97,14 @@ $(foreach corner,SS FF,$(TOP_BUILD)/reports/final_setup_$(corner).rpt): $(TOP_BU
 		> /dev/null 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/report_clock_$*.log; exit 1; }
 	@grep -h -E '^(clock (tile|own|all)|SRAM clock lead|worst slack|tns|top at)' $(TOP_BUILD)/logs/report_clock_$*.log
 
-.PHONY: top-floorplan top-place top-picture top-clock top-route top-final top-report top-cells top-clean-layout
+.PHONY: top-floorplan top-place top-picture top-clock top-route top-final top-views top-report top-cells top-clean-layout
 top-floorplan: $(TOP_BUILD)/4_grid.odb
 top-place: $(TOP_BUILD)/9_detail_place.odb
 top-picture: $(TOP_BUILD)/top_placed.png
 top-clock: $(TOP_BUILD)/11_repair_timing.odb
 top-route: $(TOP_BUILD)/13_detail_route.odb
 top-final: $(TOP_FINAL)/assens_tx.def $(TOP_FINAL)/assens_tx.v $(TOP_FINAL)/assens_tx.spef $(TOP_FINAL)/assens_tx.gds
+top-views: $(TOP_FINAL)/assens_tx.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_FINAL)/assens_tx_$(corner).lib)
 top-report: $(foreach corner,SS FF,$(TOP_BUILD)/reports/final_setup_$(corner).rpt) top-cells
 
 top-cells: $(TOP_BUILD)/14_finish.odb flow/top/report_cells.tcl
