@@ -36,6 +36,7 @@ include tools/pnr.mk
 -include tools/checks.mk
 include tools/pnr_top.mk
 include scripts/checks_timing.mk
+include scripts/handoff.mk
 
 # Model and vectors
 .PHONY: model cases
@@ -110,7 +111,7 @@ OWN_CHECKS = check-scan-tile check-scan-top check-xprop check-sync check-flat-ti
 	check-clock check-cells check-timing-bad check-utilization check-layout-top
 
 .PHONY: signoff views
-views: tile-final tile-views top-final
+views: tile-final tile-views top-final top-views
 
 signoff: views
 	@status=0; \
@@ -122,24 +123,10 @@ signoff: views
 	done; \
 	exit $$status
 
-# Hand-off views in one folder
-HANDOFF = build/handoff
-
-.PHONY: handoff
-handoff: views
-	@mkdir -p $(HANDOFF)/assens_tile $(HANDOFF)/assens_tx
-	cp $(TILE_FINAL)/assens_tile.lef $(TILE_FINAL)/assens_tile.gds $(TILE_FINAL)/assens_tile.v \
-		$(TILE_FINAL)/assens_tile.spef $(TILE_FINAL)/assens_tile_SS.lib $(TILE_FINAL)/assens_tile_TT.lib \
-		$(TILE_FINAL)/assens_tile_FF.lib constraints/assens_tile.func.sdc constraints/assens_tile.shift.sdc \
-		$(HANDOFF)/assens_tile/
-	cp $(TOP_FINAL)/assens_tx.gds $(TOP_FINAL)/assens_tx.v $(TOP_FINAL)/assens_tx.spef $(TOP_FINAL)/assens_tx.def \
-		constraints/assens_tx.func.sdc constraints/assens_tx.shift.sdc $(HANDOFF)/assens_tx/
-	@ls -l $(HANDOFF)/*
-
 # Continuous integration
 .PHONY: ci
 ci: model bench check-sync check-sync-bad tile-place eqcheck-tile eqcheck-tile-fault early check-layout
 
 .PHONY: help
 help:
-	@echo "make model | cases | bench | check-sync | synth | tile-place | top-place | views | eqcheck-tile | early | check-layout | ci | signoff | picture"
+	@echo "make model | cases | bench | check-sync | synth | tile-place | top-place | views | eqcheck-tile | early | check-layout | ci | signoff | handoff | picture"

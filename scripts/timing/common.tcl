@@ -169,3 +169,55 @@ proc read_figures {file_name keys} {
   }
   return $figures
 }
+
+# Write a netlist that wraps one instance of a cell in a module with the
+# cell's own ports, read from the cell's module in a netlist, and return
+# the port names
+proc write_wrapper {netlist_file cell_name wrapper_name wrapper_file} {
+  set names {}
+  set declarations {}
+  set inside 0
+  set stream [open $netlist_file]
+  while {[gets $stream line] >= 0} {
+    if {!$inside} {
+      set inside [regexp "^\\s*module\\s+$cell_name\\M" $line]
+      continue
+    }
+    if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
+      lappend names $name
+      lappend declarations "  $direction $range$name;"
+    }
+    if {[string match *endmodule* $line]} {
+      break
+    }
+  }
+  close $stream
+  if {[llength $names] == 0} {
+    stop "no ports of $cell_name found in $netlist_file"
+  }
+  set stream [open $wrapper_file w]
+  puts $stream "module $wrapper_name ([join $names {, }]);"
+  puts $stream [join $declarations \n]
+  puts $stream "  $cell_name block ("
+  puts $stream [join [lmap name $names {string cat "    ." $name ( $name )}] ",\n"]
+  puts $stream "  );"
+  puts $stream "endmodule"
+  close $stream
+  return $names
+}
+
+# Take setup and hold slack at every port but the clocks, rise and fall
+# apart, with pessimism removal off as in the flat block's port slacks
+proc write_port_slacks {file_name clock_ports} {
+  sta::set_crpr_enabled 0
+  set rows {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports} {
+      lappend rows [list $name {*}[pin_slacks $port]]
+    }
+  }
+  sta::set_crpr_enabled 1
+  write_table $file_name {port setup_rise setup_fall hold_rise hold_fall} [lsort -index 0 $rows]
+  return [llength $rows]
+}
