@@ -196,13 +196,17 @@ foreach column {0 1 2 3} check {setup setup hold hold} {
   set values [lmap row [dict values $table] {expr {[lindex $row $column] eq "-" ? [continue] : [lindex $row $column]}}]
   dict lappend timed $check {*}$values
 }
-foreach check {setup hold} {
+# Take the worst slack from the paths, because a port held by case analysis
+# has no path but shows its delay as a pin slack
+foreach check {setup hold} side {max min} {
   set values [dict get $timed $check]
-  if {[llength $values] == 0} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1]
+  if {[llength $values] == 0 || [llength $paths] == 0} {
     fail "no port is timed for $check"
     continue
   }
-  puts [format "%s %s at %s: %d port arcs, worst slack %.1f ps" $cell $check $corner [llength $values] [tcl::mathfunc::min {*}$values]]
+  set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+  puts [format "%s %s at %s: %d port arcs, worst path slack %.1f ps" $cell $check $corner [llength $values] $worst]
 }
 report_checks -path_delay max -group_path_count 1 -digits 1 > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 1 -digits 1 > $out_dir/hold.rpt

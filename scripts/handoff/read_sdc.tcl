@@ -8,7 +8,9 @@ set corner [setting TIMING_CORNER]
 set context [setting SDC_CONTEXT view]
 set out_dir [setting TIMING_OUT]
 file mkdir $out_dir
-set_thread_count 4
+if {[info commands set_thread_count] ne ""} {
+  set_thread_count 4
+}
 
 # Link the block's view in a wrapper, or its netlist with the tile's view
 read_timing_views $corner
