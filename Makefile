@@ -108,7 +108,7 @@ picture: doc/figures/assens_tx_routed.png
 # Full sign-off of both levels and the project's own checks
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS = check-scan-tile check-scan-top check-xprop check-sync check-flat-timing check-views \
-	check-clock check-cells check-timing-bad check-utilization check-layout-top
+	check-clock check-cells check-timing-bad check-utilization check-layout-top check-block-views check-handoff
 
 .PHONY: signoff views
 views: tile-final tile-views top-final top-views

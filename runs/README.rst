@@ -163,3 +163,12 @@ The record of each run is in the file named in the last column.
      - n/a
      - n/a
      - ``own-checks-bad.rst``
+   * - both, ``make handoff`` and the hand-off checks
+     - hand-off views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as at ad832e0
+     - ``handoff.rst``

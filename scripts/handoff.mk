@@ -9,8 +9,8 @@ HANDOFF_SCRIPT = scripts/timing/handoff_sdc.tcl
 
 # Constraints, resolved at each mode and corner
 # The committed constraints take the port budgets' clock edge from the
-# sign-off installation's arrival helper. A flat session of the final layout
-# runs it, and the figures are written as plain delays.
+# sign-off installation's mean-arrival procedures. A flat session of the
+# final layout runs them, and the figures are written as plain delays.
 HANDOFF_TILE_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/assens_tile.$(mode).$(corner).sdc))
 HANDOFF_TOP_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/assens_tx.$(mode).$(corner).sdc))
 HANDOFF_INNER_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/assens_tx.$(mode).inner.sdc)

@@ -8,7 +8,7 @@ signoff_home=${SIGNOFF_HOME:-/opt/signoff}
 here=$(cd "$(dirname "$0")" && pwd)
 
 # Hide the sign-off installation in a mount namespace of this check alone,
-# so that a view that still needs its helper fails here as it would at the chip
+# so that a view that still needs its procedures fails here as it would at the chip
 if [ -z "${HANDOFF_HIDDEN:-}" ]; then
   exec unshare -m sh -c 'mount -t tmpfs tmpfs "$0" && HANDOFF_HIDDEN=1 exec "$@"' "$signoff_home" "$0" "$@"
 fi

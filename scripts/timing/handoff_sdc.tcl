@@ -44,7 +44,7 @@ if {$level eq "top"} {
 }
 
 # Read the constraints after the tree, so that port budgets take their
-# reference pin from the arrival helper
+# reference pin from the mean-arrival procedures
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
