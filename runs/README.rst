@@ -172,3 +172,12 @@ The record of each run is in the file named in the last column.
      - 0
      - tile 2,039.5, top 3,537.5
      - ``eco-stage.rst``
+   * - both, ``make handoff`` and the hand-off checks
+     - hand-off views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as at ad832e0
+     - ``handoff.rst``
