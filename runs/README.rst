@@ -181,3 +181,21 @@ The record of each run is in the file named in the last column.
      - n/a
      - as at ad832e0
      - ``handoff.rst``
+   * - top, outline trials A, D, B, E to global route
+     - global route (B and E to GDS)
+     - E +51.6 at detailed route
+     - 0
+     - E +8.3
+     - A, D overflow; B, E none
+     - B, E 0
+     - E 3,529.3
+     - ``outline-trials.rst``
+   * - top, full sign-off on outline E (commit c060d58's layout)
+     - sign-off
+     - +61.2
+     - 0
+     - +8.4
+     - n/a
+     - 0
+     - 3,529.3
+     - ``outline-trials.rst``

@@ -78,3 +78,33 @@ E is adopted: it meets the area goal (40,850 um2) and 52% at the start
 stays a listed miss at 2.52:1. The first build's 2.53:1 came with 47.3%; no
 outline with the band and the 52% region is wider than about 321 um, and
 none without the band routed.
+
+The adopted layout
+------------------
+
+The full top sign-off of outline E (``signoff run signoff/assens_tx.toml``,
+layout of commit d7e66f7, run folder outside the build) passed every check
+but ``record``, which still held the first outline's die area, in 46 min:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   FAIL  record       16 of 18 items passed
+   figures: die_area_um2=40850 setup_slack_ns=0.061183 hold_slack_ns=0.008369 power_mw=146.78 ir_drop_pct=0.72
+
+The record was then updated from that run's figures (commit c060d58). The own
+checks on the same layout gave:
+
+========================= ==============================================================
+Check                     Result
+========================= ==============================================================
+``check-utilization``     top starts at 52.2%; fails on the aspect, 2.52:1
+``check-cells``           top SLVT 4.41% of cells, hold cells 6.07% of cell area
+``check-clock``           block pin to latest flop edge 523.5 ps, skew 29.0 ps
+``check-flat-timing``     setup +24.5 ps at SS, hold +7.1 ps at FF, no port over 10 ps from the model
+``check-layout-top``      9 of 9 checks pass, channels 2.16 to 5.52 um
+========================= ==============================================================
