@@ -33,6 +33,8 @@ TIMING_VIEW_LAYOUT_RUNS = $(foreach corner,$(VIEW_CORNERS),$(TIMING_BUILD)/tile_
 TIMING_VIEW_MODEL_RUNS = $(foreach corner,$(VIEW_CORNERS),$(TIMING_BUILD)/tile_model_$(corner)/ports.tsv)
 TIMING_VIEW_RUNS = $(TIMING_VIEW_LAYOUT_RUNS) $(TIMING_VIEW_MODEL_RUNS)
 TIMING_LAYOUT_RUNS = $(TIMING_BUILD)/layout/tile.tsv $(TIMING_BUILD)/layout/top.tsv
+TIMING_ARRIVAL_RUNS = $(foreach corner,$(VIEW_CORNERS),$(TIMING_BUILD)/clock_$(corner)/arrival.tsv)
+TIMING_ARRIVAL_SDC = constraints/assens_tx.func.sdc
 
 export TIMING_BUILD TIMING_MODES TIMING_CORNERS VIEW_CORNERS
 
@@ -87,6 +89,16 @@ $(TIMING_BUILD)/tile_clock_SS/clock.tsv: $(call content,$(TIMING_TILE_INPUTS) $(
 		TILE_SPEF=$(TIMING_TILE_DIR)/assens_tile.spef TIMING_OUT=$(@D) \
 		$(TIMING_STA) $(TIMING_SCRIPTS)/tile_clock.tcl > $(@D)/log.txt 2>&1 || { grep -v '^Warning' $(@D)/log.txt | tail -n 20; exit 1; }
 
+# Block clock arrival from the pin, flat, one corner a session
+$(TIMING_ARRIVAL_RUNS): $(TIMING_BUILD)/clock_%/arrival.tsv: \
+		$(call content,$(TIMING_TOP_INPUTS) $(TIMING_TILE_INPUTS) $(TIMING_ARRIVAL_SDC) $(TIMING_SCRIPTS)/clock_arrival.tcl $(TIMING_COMMON))
+	@mkdir -p $(@D)
+	@echo "clock arrival at $*, log in $(@D)/log.txt"
+	@TIMING_CORNER=$* BLOCK_SDC=$(TIMING_ARRIVAL_SDC) TOP_NETLIST=$(TIMING_TOP_DIR)/assens_tx.v TOP_SPEF=$(TIMING_TOP_DIR)/assens_tx.spef \
+		TILE_NETLIST=$(TIMING_TILE_DIR)/assens_tile.v TILE_SPEF=$(TIMING_TILE_DIR)/assens_tile.spef TIMING_OUT=$(@D) \
+		$(TIMING_STA) $(TIMING_SCRIPTS)/clock_arrival.tcl > $(@D)/log.txt 2>&1 || { grep -v '^Warning' $(@D)/log.txt | tail -n 20; exit 1; }
+	@grep -E '^[0-9:]+ $* ' $(@D)/log.txt
+
 # Cell mix, areas and channels of each level
 $(TIMING_BUILD)/layout/tile.tsv: \
 		$(call content,$(TIMING_TILE_DIR)/assens_tile.def $(TIMING_TILE_SYNTH) $(TIMING_SCRIPTS)/layout_figures.tcl $(TIMING_COMMON))
@@ -121,7 +133,7 @@ check-flat-timing: timing-inputs-flat $(TIMING_BLOCK_RUNS)
 check-views: timing-inputs-views $(TIMING_VIEW_RUNS)
 	@$(TCLSH) $(TIMING_SCRIPTS)/check_views.tcl
 
-check-clock: timing-inputs-clock $(TIMING_BUILD)/tile_clock_SS/clock.tsv $(TIMING_BUILD)/flat_func_SS/summary.tsv
+check-clock: timing-inputs-clock $(TIMING_BUILD)/tile_clock_SS/clock.tsv $(TIMING_BUILD)/flat_func_SS/summary.tsv $(TIMING_ARRIVAL_RUNS)
 	@$(TCLSH) $(TIMING_SCRIPTS)/check_clock.tcl
 
 # One changed figure for each of the flat, view, clock and cell checks, on a
@@ -135,3 +147,13 @@ check-cells: timing-inputs-layout $(TIMING_LAYOUT_RUNS)
 
 check-utilization: timing-inputs-layout $(TIMING_LAYOUT_RUNS)
 	@$(TCLSH) $(TIMING_SCRIPTS)/check_utilization.tcl
+
+# The block's latest flop at FF 120 ps later, on a copy of the results, must
+# fail the clock check at that corner
+.PHONY: check-clock-bad
+check-clock-bad: check-clock
+	@rm -rf build/checks/clock-bad && mkdir -p build/checks && cp -r $(TIMING_BUILD) build/checks/clock-bad
+	@awk -F'\t' -v OFS='\t' '$$1 == "block" { $$5 += 120 } { print }' $(TIMING_BUILD)/clock_FF/arrival.tsv \
+		> build/checks/clock-bad/clock_FF/arrival.tsv
+	@TIMING_BUILD=build/checks/clock-bad scripts/expect_failure.sh 'block skew at FF .* over' \
+		build/checks/bad/clock-corners.log $(TCLSH) $(TIMING_SCRIPTS)/check_clock.tcl

@@ -75,4 +75,54 @@ puts [format "top's own %d dsp_clk flops: mean %.1f, midpoints %.1f to %.1f, ske
 lassign [dict get $flat block_apb_clk] flops mean first last skew latest
 puts [format "block apb_clk pin to %d flops: mean %.1f, latest late edge %.1f, skew %.1f ps (not judged)" $flops $mean $latest $skew]
 
+# Judge the arrival from the block pin at every corner
+set arrival_corners [setting ARRIVAL_CORNERS {SS TT FF}]
+set arrival_limit [setting ARRIVAL_AGREEMENT 1.0]
+puts [format "%-6s %-6s %6s %9s %9s %9s %9s %9s" corner group flops earliest mean latest "late edge" reference]
+set means {}
+foreach arrival_corner $arrival_corners {
+  set arrival [read_table $build_dir/clock_$arrival_corner/arrival.tsv]
+  set extra [read_figures $build_dir/clock_$arrival_corner/summary.tsv \
+    {untimed_flops earliest_early_edge latest_late_edge budget_reference}]
+  foreach group {block top tiles ports} {
+    if {![dict exists $arrival $group]} {
+      stop "clock_$arrival_corner/arrival.tsv has no $group row"
+    }
+    lassign [dict get $arrival $group] flops first mean last
+    if {![string is integer -strict $flops] || $flops == 0 || !($first <= $mean && $mean <= $last)} {
+      lappend failures "$group at $arrival_corner: $flops flops from $first to $last with mean $mean"
+    }
+    set late [expr {$group eq "block" ? [dict get $extra latest_late_edge] : "-"}]
+    set reference [expr {$group eq "block" ? [dict get $extra budget_reference] : "-"}]
+    puts [format "%-6s %-6s %6d %9.1f %9.1f %9.1f %9s %9s" $arrival_corner $group $flops $first $mean $last $late $reference]
+  }
+  lassign [dict get $arrival block] flops first mean last
+  dict set means $arrival_corner $mean
+  if {[dict get $extra untimed_flops] > 0} {
+    lappend failures "[dict get $extra untimed_flops] flops get no dsp_clk edge at $arrival_corner"
+  }
+  if {$last - $first > $block_skew_limit} {
+    lappend failures [format "block skew at %s %.1f ps over %.0f" $arrival_corner [expr {$last - $first}] $block_skew_limit]
+  }
+  if {[dict get $extra latest_late_edge] > $block_limit} {
+    lappend failures [format "block insertion at %s %.1f ps over %.0f" $arrival_corner [dict get $extra latest_late_edge] $block_limit]
+  }
+}
+
+# Cross-check the slow corner against the flat timing run, and the order
+# of the corners
+if {[dict exists $means $corner]} {
+  lassign [dict get $flat block_dsp_clk] flops flat_mean
+  set difference [expr {[dict get $means $corner] - $flat_mean}]
+  if {abs($difference) > $arrival_limit} {
+    lappend failures [format "mean arrival at %s %.2f ps against %.2f ps in the flat timing run" \
+      $corner [dict get $means $corner] $flat_mean]
+  }
+}
+foreach {slower faster} {SS TT TT FF} {
+  if {[dict exists $means $slower] && [dict exists $means $faster] && [dict get $means $slower] <= [dict get $means $faster]} {
+    lappend failures "mean arrival at $slower is not later than at $faster"
+  }
+}
+
 verdict "clock trees" $failures
