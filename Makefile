@@ -138,6 +138,14 @@ $(FIGURES)/assens_tx_congestion.png: $(call content,$(TOP_BUILD)/reports/congest
 	$(PICTURE) congestion --scale 0.19 --step 4 --lef $(BLOCK_LEFS) --caption "global route of the top" \
 		$(TOP_BUILD)/reports/congestion_map.csv $(TOP_BUILD)/assens_tx.def $@
 
+# Signal pins of the top by edge, for the integration notes
+$(FIGURES)/assens_tx_pins.png: $(call content,$(TOP_FINAL)/assens_tx.def $(TILE_BUILD)/final/assens_tile.lef flow/common/picture.py)
+	$(PICTURE) pins --scale 0.4 --lef $(BLOCK_LEFS) --caption "signal pins of assens_tx, M5 north and south, M4 west" \
+		$(TOP_FINAL)/assens_tx.def $@
+
+.PHONY: pin-map
+pin-map: $(FIGURES)/assens_tx_pins.png
+
 PICTURES = $(foreach name,assens_tile_placed assens_tile_routed assens_tx_placed assens_tx_routed assens_tx_congestion,$(FIGURES)/$(name).png)
 
 .PHONY: picture tile-picture top-picture

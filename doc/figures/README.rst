@@ -16,6 +16,7 @@ Picture                        Generator                             Layout
 ``assens_tx_congestion.png``   ``flow/common/picture.py congestion`` ``build/top/reports/congestion_map.csv``, written
                                                                      by ``flow/top/report_congestion.tcl`` from
                                                                      ``build/top/12_global_route.odb``
+``assens_tx_pins.png``         ``flow/common/picture.py pins``       ``build/top/final/assens_tx.def`` (``make pin-map``)
 ============================== ===================================== ===================================================
 
 Reading the pictures
@@ -34,6 +35,10 @@ The routed pictures blur and lighten the cell colours and shade them in dark
 blue by the share of the routing tracks that the wires take, averaged over
 the routed layers (M2 to M5 in the tile, M2 to M7 at the top). Filler and tap
 cells are left out of both kinds of picture.
+
+The pin map marks every signal pin of the top as a short tick into the die,
+coloured by its group, with the clock pin drawn longer. The tiles and SRAMs
+are outlined for orientation. Supply pins are not drawn.
 
 The congestion map shows the usage over the capacity of every gcell after
 global routing, summed over the open layers. The router counts tracks that

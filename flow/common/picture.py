@@ -670,6 +670,80 @@ def congestion_picture(args):
     canvas.save(args.out)
 
 
+# Pin map
+
+PIN_GROUPS = [
+    ("stream inputs", "#1f77b4", r"stream_(upper|lower)\["),
+    ("DAC outputs", "#2ca02c", r"dac_[iq]\["),
+    ("tile scan chains", "#ff7f0e", r"scan_(in|out)\[([0-9]|1[0-5])\]"),
+    ("clock dsp_clk", "#d62728", r"dsp_clk$"),
+    ("APB and apb_clk", "#9467bd", r"apb_"),
+    ("error stream", "#8c564b", r"err_"),
+    ("resets, scan_en, top chains", "#000000", r"(dsp_rst_n|scan_en|scan_(in|out)\[1[67]\])"),
+]
+
+
+def read_pins(file_name):
+    """Name, layer and centre in um of every signal pin shape"""
+    text = open(file_name).read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    pins = []
+    for match in re.finditer(r"-\s+(\S+)\s(.*?);", section(text, "PINS"), re.S):
+        name, body = unescape(match.group(1)), match.group(2)
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        for layer, x, y in re.findall(r"LAYER\s+(\S+).*?(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", body, re.S):
+            pins.append((name, layer, float(x) / units, float(y) / units))
+    return pins
+
+
+def pin_edge(die, x, y, tolerance=0.5):
+    for edge, distance in (("west", x - die[0]), ("east", die[2] - x), ("south", y - die[1]), ("north", die[3] - y)):
+        if distance < tolerance:
+            return edge
+    return ""
+
+
+def pins_picture(args):
+    macros = read_lef(args.lef)
+    die, _, blocks, _, _ = read_def(args.def_file, macros)
+    pins = read_pins(args.def_file)
+    rules = [(label, hex_colour(colour), re.compile(pattern)) for label, colour, pattern in PIN_GROUPS]
+    counts = collections.Counter()
+    placed = []
+    for name, layer, x, y in pins:
+        group = next((number for number, (_, _, pattern) in enumerate(rules) if pattern.match(name)), None)
+        edge = pin_edge(die, x, y)
+        if group is None or not edge:
+            sys.exit(f"pin {name} at ({x:.3f}, {y:.3f}) on {layer} has no group or lies off the edges")
+        counts[(rules[group][0], edge, layer)] += 1
+        placed.append((group, edge, x, y))
+    for (label, edge, layer), count in sorted(counts.items(), key=lambda item: (item[0][1], item[0][0])):
+        print(f"pins {edge} {layer} {label}: {count}", flush=True)
+
+    # Draw each pin as a tick into the die, the clock longer
+    totals = collections.Counter()
+    for (label, _, _), count in counts.items():
+        totals[label] += count
+    entries = [("swatch", f"{label} {totals[label]}", colour) for label, colour, _ in rules]
+    if args.caption:
+        entries.append(("text", f"{args.caption}, {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um", None))
+    canvas, origin, columns, column_width = legend_canvas(args, die, entries, args.text)
+    canvas.rectangle(die, frame=(0, 0, 0), width=2)
+    draw_blocks(canvas, LEVELS["top"], blocks, args.text)
+    for group, edge, x, y in placed:
+        length = args.tick * (3 if rules[group][0].startswith("clock") else 1)
+        inward = {"north": (0, -length), "south": (0, length), "west": (length, 0), "east": (-length, 0)}[edge]
+        canvas.rectangle((min(x, x + inward[0]), min(y, y + inward[1]), max(x, x + inward[0]), max(y, y + inward[1])),
+                         frame=rules[group][1], width=2)
+    clock = next(((x, y) for group, _, x, y in placed if rules[group][0].startswith("clock")), None)
+    if clock:
+        canvas.text("dsp_clk", clock[0] + args.tick / 2, clock[1] - 2.5 * args.tick, args.text,
+                    hex_colour(PIN_GROUPS[3][1]))
+    draw_legend(canvas, entries, origin, columns, column_width, args.text)
+    canvas.save(args.out)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -695,9 +769,22 @@ def main():
     congestion.add_argument("map_file", help="gcell boxes with the capacity and usage of each layer")
     congestion.add_argument("def_file", help="DEF with the placed blocks")
     congestion.add_argument("out")
+    pins = commands.add_parser("pins", help="signal pins by group on the die edges, with blocks")
+    pins.add_argument("--lef", nargs="+", required=True, help="LEFs of the blocks")
+    pins.add_argument("--scale", type=float, default=0.5, help="um per pixel")
+    pins.add_argument("--tick", type=float, default=3.0, help="length in um of a pin's mark")
+    pins.add_argument("--text", type=float, default=12, help="text height in pixels")
+    pins.add_argument("--step", type=int, default=1, help="colour step of the written picture")
+    pins.add_argument("--legend", choices=("right", "below"), default="below")
+    pins.add_argument("--columns", type=int, default=3)
+    pins.add_argument("--caption", default="")
+    pins.add_argument("def_file")
+    pins.add_argument("out")
     args = parser.parse_args()
     if args.command == "layout":
         layout_picture(args)
+    elif args.command == "pins":
+        pins_picture(args)
     else:
         congestion_picture(args)
 
