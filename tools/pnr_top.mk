@@ -74,11 +74,11 @@ $(TOP_FINAL)/assens_tx.gds: $(call content,$(TOP_FINAL)/assens_tx.def $(TILE_BUI
 # the abstract with the slow corner's
 TOP_VIEW_CORNERS = SS TT FF
 $(TOP_VIEW_CORNERS:%=$(TOP_FINAL)/assens_tx_%.lib): $(TOP_FINAL)/assens_tx_%.lib: \
-		$(call content,$(TOP_BUILD)/14_finish.odb $(TOP_FINAL)/assens_tx.spef flow/top/15_views.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
+		$(call content,$(TOP_BUILD)/14_finish.odb $(TOP_FINAL)/assens_tx.spef flow/top/15_views.tcl tools/pnr_views.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
 		$(TILE_BUILD)/final/assens_tile.lef $(TILE_BUILD)/final/assens_tile_%.lib)
 	@mkdir -p $(TOP_BUILD)/logs
 	@echo "block timing view at $*, log in $(TOP_BUILD)/logs/15_views_$*.log"
-	@VIEW_CORNER=$* $(PNR_TOOL) $(PNR_FLAGS) -log $(TOP_BUILD)/logs/15_views_$*.log flow/top/15_views.tcl > /dev/null 2>&1 \
+	@VIEW_CORNER=$* VIEW_SCRIPT=flow/top/15_views.tcl $(PNR_TOOL) $(PNR_FLAGS) -log $(TOP_BUILD)/logs/15_views_$*.log tools/pnr_views.tcl > /dev/null 2>&1 \
 		|| { tail -n 30 $(TOP_BUILD)/logs/15_views_$*.log; exit 1; }
 	@grep -h -E '^(worst slack|abstract)' $(TOP_BUILD)/logs/15_views_$*.log
 $(TOP_FINAL)/assens_tx.lef: $(call content,$(TOP_FINAL)/assens_tx_SS.lib) ;
