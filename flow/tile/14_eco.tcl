@@ -20,7 +20,10 @@ set before [eco_figures]
 eco_report before $before
 
 if {[eco_miss_count $before] == 0} {
+  # Date the copy now, because the copy keeps its source's date and make
+  # would then take it for older than its inputs
   file copy -force $build_dir/13_detail_route.odb $build_dir/14_eco.odb
+  file mtime $build_dir/14_eco.odb [clock seconds]
   puts "eco: nothing to fix, 14_eco.odb is 13_detail_route.odb unchanged"
 } else {
   # Repair and legalize with unchanged cells locked
