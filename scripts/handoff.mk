@@ -77,7 +77,7 @@ $(BLOCK_MODEL_RUNS): $(TIMING_BUILD)/block_model_%/ports.tsv: $(call content,$(H
 	@grep -E '^[0-9:]+ wrote' $(@D)/log.txt
 
 .PHONY: check-block-views check-block-views-bad
-check-block-views: $(BLOCK_MODEL_RUNS) $(BLOCK_LAYOUT_RUNS)
+check-block-views: $(BLOCK_MODEL_RUNS) $(BLOCK_LAYOUT_RUNS) $(HANDOFF_INNER_SDC)
 	@$(TCLSH) scripts/timing/check_block_views.tcl
 
 # The TT view in place of the SS view must fail

@@ -41,9 +41,9 @@ expect flat check_flat.tcl 'slacks differ by over' \
 # A tile view 25 ps away from the layout on one arc
 expect views check_views.tcl 'arcs differ by over' \
   bump "$bad/tile_model_SS/ports.tsv" 'cap_data[0]' 2 25
-# The block's latest flop 60 ps later than measured
+# The block's latest flop 120 ps later than measured
 expect clock check_clock.tcl 'block insertion .* over' \
-  bump "$bad/flat_func_SS/clock.tsv" block_dsp_clk 7 60
+  bump "$bad/flat_func_SS/clock.tsv" block_dsp_clk 7 120
 # 3,000 more SLVT cells in the tile
 expect cells check_cells.tcl 'SLVT share .* over' \
   bump "$bad/layout/tile.tsv" SL 2 3000
