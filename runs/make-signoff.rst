@@ -176,3 +176,62 @@ fails on the aspect.
 A full ``make signoff`` of the working build was not run again. Every make
 still reads each stamped file to compare its digest, which is part of the
 seconds above.
+
+Release run at 2008d05
+----------------------
+
+``make signoff`` ran from a clean clone of commit 2008d05 with an empty build
+folder, four sign-off jobs and four threads a layout stage, in 131.5 min
+(16:19 to 18:31 on this machine). It built both levels once, from synthesis
+to GDS and views, the hand-off folder and every own check's results.
+
+========================== ==========================================================================
+Step                       Result
+========================== ==========================================================================
+tile sign-off              SIGNOFF PASS, 27 checks passed (``goals`` passed: 3,023.3 um2)
+top sign-off               SIGNOFF PASS, 29 checks passed (``goals`` passed: 40,850.1 um2)
+``check-scan-tile``        SCAN PASS, chains of 1,322 and 1,323 flops
+``check-scan-top``         SCAN PASS, 18 chains in 36 chain runs
+``check-xprop``            XPROP PASS on the RTL and netlists of both levels
+``check-sync``             SYNC PASS, 265 of 555 adopts load on the 4th edge, adopt_cycles 0
+``check-flat-timing``      PASS, setup +24.5 ps at SS, hold +7.1 ps at FF, model within 3.4 ps
+``check-views``            PASS, tile view within 0.7 ps of the layout
+``check-clock``            PASS, block pin to latest edge 523.5 ps, skew 29.0 ps; means 471.1, 336.8
+                           and 259.6 ps at SS, TT and FF
+``check-cells``            PASS, SLVT tile 9.42%, top 4.41%; hold cells tile 4.75%, top 6.07%
+``check-timing-bad``       FAIL: the clock check's bad input was not caught (see below)
+``check-utilization``      FAIL, block aspect 2.52:1 (``signoff/pending``); top starts at 52.2%
+``check-layout-top``       PASS, 9 of 9 checks
+``check-block-views``      FAIL: ``cannot read`` the inner constraints (see below)
+``check-handoff``          PASS, every view read, linked and placed at SS, TT and FF
+========================== ==========================================================================
+
+The lock check was not applicable in the clean clone, because the source of
+the locked limits lies outside the repository; in the working checkout at
+2008d05 it passed at both levels (2 of 2 items). The sign-off figures equal
+those of the earlier top run on this outline, and the final DEFs of both
+levels have the same digests as the working build's.
+
+Three faults were found, and fixed after the run:
+
+* ``check-block-views`` read ``assens_tx.func.inner.sdc`` of the hand-off
+  folder, which its rule did not name, so it ran before ``make handoff``
+  wrote it. Commit 262b89e names it. On the same build ``make
+  check-block-views`` then passed, worst view against layout -7.1 ps at SS,
+  -6.4 ps at TT and -5.4 ps at FF, none over 10 ps.
+* The clock check's bad input in ``check-timing-bad`` moved the block's
+  latest edge by 60 ps, to 583.5 ps, which stays under the 590 ps limit on
+  this outline. It now moves it by 120 ps (262b89e), and ``make
+  check-timing-bad`` caught all four bad inputs on the same build.
+* With nothing to fix, the ECO stage copied the routed database with Tcl's
+  ``file copy``, which keeps the source's date. Make then took the copy for
+  older than its inputs, and each sub-make ran the ECO stage of both levels
+  again: the tile's 10 times and the top's 8 times in all, 7 to 11 s each, with
+  identical content, so nothing after it was redone.
+  Commit 5c0ba35 dates the copy. On the same build, with the fixes pulled,
+  the first make ran the ECO stage of each level once, because its script had
+  changed, and two further runs of ``make views handoff`` took 8.7 s each and
+  redid no stage or view.
+
+No other stage ran more than once in the run. A second full ``make signoff``
+was not run, because its two sign-off runs alone take about an hour.

@@ -16,7 +16,7 @@ Check                   Bad input                                               
                         (``check-sync-bad``)                                             edge``
 ``check-flat-timing``   one model slack moved by 25 ps (``check-timing-bad``)            ``slacks differ by over 10.0 ps``
 ``check-views``         one tile view arc moved by 25 ps (``check-timing-bad``)          ``arcs differ by over 10.0 ps``
-``check-clock``         the block's latest flop 60 ps later (``check-timing-bad``)       ``block insertion 596.3 ps over 590``
+``check-clock``         the block's latest flop 120 ps later (``check-timing-bad``)      ``block insertion .* over`` (643.5 ps)
 ``check-cells``         3,000 more SLVT cells in the tile (``check-timing-bad``)         ``tile SLVT share 32.00% over 28.0%``
 ``check-layout``        the hand-written bad floorplan (``check-layout-bad``)            9 of 9 checks failed
 ``check-block-views``   the block's TT view standing for its SS view                      ``FAIL block views``, 2,724 of 2,776 arcs
@@ -31,3 +31,9 @@ the build of ``handoff.rst``.
 
 ``check-timing-bad`` changes one figure in a copy of ``build/timing`` for each
 check and leaves the good results as they are; it is part of ``make signoff``.
+
+On the outline of 320.544 x 127.44 um the clock check's bad input of 60 ps
+stayed under the limit and was not caught (``make signoff`` at 2008d05). It
+moves the latest flop by 120 ps since commit 262b89e, and ``make
+check-timing-bad`` on the build of that run then caught all four bad inputs
+(``block insertion 643.5 ps over 590``).
