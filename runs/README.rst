@@ -199,3 +199,21 @@ The record of each run is in the file named in the last column.
      - 0
      - 3,529.3
      - ``outline-trials.rst``
+   * - both, ``make signoff`` at 2008d05 from a clean checkout
+     - sign-off, hand-off
+     - tile +33.7, top +61.2
+     - 0
+     - tile +5.3, top +8.4
+     - n/a
+     - 0
+     - tile 2,039.5, top 3,529.3
+     - ``make-signoff.rst``
+   * - both, layout pictures and the congestion map
+     - pictures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``pictures.rst``

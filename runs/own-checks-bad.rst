@@ -19,11 +19,11 @@ Check                   Bad input                                               
 ``check-clock``         the block's latest flop 120 ps later (``check-timing-bad``)      ``block insertion .* over`` (643.5 ps)
 ``check-cells``         3,000 more SLVT cells in the tile (``check-timing-bad``)         ``tile SLVT share 32.00% over 28.0%``
 ``check-layout``        the hand-written bad floorplan (``check-layout-bad``)            9 of 9 checks failed
-``check-block-views``   the block's TT view standing for its SS view                      ``FAIL block views``, 2,724 of 2,776 arcs
+``check-block-views``   the block's TT view standing for its SS view                     ``FAIL block views``, 2,724 of 2,776 arcs
                         (``check-block-views-bad``)                                      over 10 ps
 ``check-handoff``       a copy of the folder whose block abstract is 0.054 um wider;     ``outline of the abstract ... is not that
                         a copy without ``assens_tx_FF.lib`` (``check-handoff-bad``)      of the layout``; ``missing or empty``
-``check-utilization``   none needed: it fails on the design itself (block aspect)        ``block aspect 2.53:1``
+``check-utilization``   the first outline, 328.32 x 129.60 um (``outline-trials.rst``)     ``top starts at 47.3%, not within 1.0``
 ======================= ================================================================ ==========================================
 
 The two hand-off checks were run on their bad inputs at commit 0d477f6, on
