@@ -235,3 +235,6 @@ Three faults were found, and fixed after the run:
 
 No other stage ran more than once in the run. A second full ``make signoff``
 was not run, because its two sign-off runs alone take about an hour.
+
+``.ci/run`` then passed from a clean clone of commit 262b89e with an empty
+HOME, in 9 min 54 s.
