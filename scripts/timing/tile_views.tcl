@@ -2,7 +2,6 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join $::project_root flow common platform.tcl]
-source [file join $::project_root flow common views.tcl]
 
 set corner [setting TIMING_CORNER]
 set side [setting VIEW_SIDE]
@@ -33,9 +32,7 @@ if {$side eq "layout"} {
   # Wrap the view in a module with the tile's own ports
   read_liberty [input_file TILE_LIB]
   set wrapper_file $out_dir/wrapper.v
-  if {[llength [write_view_wrapper $netlist_file $wrapper_file]] == 0} {
-    stop "no ports found in $netlist_file"
-  }
+  write_wrapper $netlist_file assens_tile assens_tile_view $wrapper_file
   read_verilog $wrapper_file
   link_design assens_tile_view
 }
