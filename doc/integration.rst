@@ -12,7 +12,8 @@ tracks and its rows on the chip's rows. Its signals use M1 to M7, M8 and M9
 carry its power grid, and its supply pins are on M9.
 
 The figures below come from the full sign-off of each level and from the
-project's checks in ``make signoff`` at commit 2008d05, and each names its run.
+project's checks in ``make signoff`` at commit 59d92d3, the run of release 1.0
+(``runs/release-1.0.rst``), and each names its run.
 
 Views
 -----
@@ -25,6 +26,17 @@ for the tile, which you need only to time the block flat (Timing the block,
 below). The constraints there are resolved, so they name their reference
 registers directly. The copies in ``constraints/`` compute those references
 with procedures that the sign-off command installs instead.
+
+Each Liberty view was written in a session with its corner alone loaded. In
+the release run, the block's views agreed with the block's extracted timing on
+every boundary arc within 7.1 ps at SS, 6.4 ps at TT and 5.4 ps at FF
+(``make check-block-views``; the four ports that a view cannot carry are
+listed in ``runs/handoff.rst``), and the tile's within 0.7 ps (``make
+check-views``). ``make check-handoff`` read each level's LEF, Liberty and
+constraints in a fresh plain session at SS, TT and FF, linked a one-instance
+wrapper, placed the block and timed its ports; the block's outline and 700
+pins matched the DEF. ``build/handoff/SHA256SUMS`` lists the digests of the
+files.
 
 Pins
 ----
@@ -127,8 +139,8 @@ last column is the latest late edge.
      - 287.6
 
 All columns but the sixth come from ``make check-clock`` on the layout of
-2008d05, which times the block flat from the layout's own parasitics, one
-corner a session. The sixth is the mean that the top sign-off at 2008d05
+59d92d3, which times the block flat from the layout's own parasitics, one
+corner a session. The sixth is the mean that the top sign-off at 59d92d3
 measured over the top's own registers, with the tiles timed on their models.
 The limits are 590 ps from the block pin to any register and 100 ps of skew,
 and the spread is 29.0 ps at SS. The tile clock pins are reached between
@@ -136,7 +148,7 @@ and the spread is 29.0 ps at SS. The tile clock pins are reached between
 registers, to give their inputs hold time, and are not in the table.
 
 ``apb_clk`` enters at the top of the west edge and has a small tree of its
-own. The top sign-off at 2008d05 gives its mean arrival as 231.9, 165.8 and
+own. The top sign-off at 59d92d3 gives its mean arrival as 231.9, 165.8 and
 127.8 ps at SS, TT and FF. It is asynchronous to ``dsp_clk``.
 
 Port budgets
@@ -172,7 +184,7 @@ The clock uncertainty is 30 ps for setup and 8 ps for hold on ``dsp_clk`` in
 ``func`` mode, and 300 ps and 8 ps otherwise. ``scan_en`` is held at 0 in
 ``func`` mode and at 1 in ``shift`` mode.
 
-The top sign-off at 2008d05 met every budget, with a setup slack of
+The top sign-off at 59d92d3 met every budget, with a setup slack of
 +61.2 ps at SS and a hold slack of +8.4 ps at FF over the whole block. The
 registers on the port paths lie within 15.3 ps of the mean at SS (the limit
 is 50 ps).
@@ -208,8 +220,8 @@ source, so your grid must connect to all 30 straps of each net.
 ============ ======================= ======================= ===============================
 Level        VDD                     VSS                     Run
 ============ ======================= ======================= ===============================
-Top          0.72% (5.06 mV)         0.66% (4.60 mV)         top sign-off at 2008d05
-Tile         0.37% (2.60 mV)         0.37% (2.58 mV)         tile sign-off at 2008d05
+Top          0.72% (5.06 mV)         0.66% (4.60 mV)         top sign-off at 59d92d3
+Tile         0.37% (2.60 mV)         0.37% (2.58 mV)         tile sign-off at 59d92d3
 ============ ======================= ======================= ===============================
 
 The drops of the two levels add, so the block drops at most 1.09% on VDD.
@@ -222,12 +234,12 @@ simulation without cell delays, so glitch power is not counted.
 =============================== ============ ==========================================
 Part                            Power (mW)   Basis
 =============================== ============ ==========================================
-One tile                        9.78         tile sign-off at 2008d05
+One tile                        9.78         tile sign-off at 59d92d3
 Eight tiles                     78.27        eight times the tile's own figure
 Top cells                       13.98        clock tree 2.69, registers 5.32, logic 5.97
 SRAMs, their Liberty views      31.03        estimate
 SRAMs, assumed power            23.50        estimate, see below
-Block                           146.78       top sign-off at 2008d05, estimate
+Block                           146.78       top sign-off at 59d92d3, estimate
 =============================== ============ ==========================================
 
 The tile's 9.78 mW contains 1.40 mW of clock tree, 5.21 mW of registers and
@@ -259,7 +271,7 @@ Chain    Registers                        Clock    Length  Output
 
 The scan registers have only an inverted output, so a chain of odd length
 returns the complement of the bits shifted in. ``make check-scan-top`` shifted
-through all 18 chains of the final netlists at 2008d05 and passed. The clock
+through all 18 chains of the final netlists at 59d92d3 and passed. The clock
 gates open while ``scan_en`` is 1, so every register shifts.
 
 Timing the block
@@ -285,7 +297,7 @@ them, so that they measure the built tree. ``scripts/timing/block_timing.tcl``
 and ``scripts/timing/clock_arrival.tcl`` are worked examples, and
 ``make check-flat-timing`` runs both views at SS and FF in both modes.
 
-On the layout of 2008d05 the two views agree within 3.4 ps on every port of
+On the layout of 59d92d3 the two views agree within 3.4 ps on every port of
 the block and every tile pin (the limit is 10 ps). The models hide paths
 inside the tiles, so the flat view is worse inside them (setup +24.5 ps flat
 against +51.7 ps on the models at SS, hold +7.1 against +8.3 ps at FF). The

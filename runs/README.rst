@@ -208,6 +208,15 @@ The record of each run is in the file named in the last column.
      - 0
      - tile 2,039.5, top 3,529.3
      - ``make-signoff.rst``
+   * - both, release 1.0: ``make signoff`` at 59d92d3 from a clean checkout
+     - sign-off, hand-off
+     - tile +33.7, top +61.2
+     - 0
+     - tile +5.3, top +8.4
+     - n/a
+     - 0
+     - tile 2,039.5, top 3,529.3
+     - ``release-1.0.rst``
    * - both, layout pictures and the congestion map
      - pictures
      - n/a

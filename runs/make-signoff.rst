@@ -239,3 +239,6 @@ was not run, because its two sign-off runs alone take about an hour.
 ``.ci/run`` then passed from a clean clone of commit 262b89e with an empty
 HOME, in 9 min 54 s.
 It passed again from a clean clone of 5c87ef2, in 10 min 37 s.
+
+The release run followed at commit 59d92d3, with the three fixes above, and is
+recorded in ``release-1.0.rst``.
