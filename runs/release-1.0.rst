@@ -134,3 +134,9 @@ What failed or went unchecked
 * The tile's Liberty views are written with the router's default timing of
   gates with several switching inputs, and the block's with each input timed
   alone; the tile's check passed within 0.7 ps.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed from a clean clone of commit 82549da, the first record of
+this release, with an empty HOME, in 8 min 1 s.
