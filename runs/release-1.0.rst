@@ -140,3 +140,4 @@ Continuous integration
 
 ``.ci/run`` passed from a clean clone of commit 82549da, the first record of
 this release, with an empty HOME, in 8 min 1 s.
+It passed again from a clean clone of 57d18a2, in 8 min 50 s.
