@@ -41,6 +41,7 @@ include tools/pnr.mk
 include tools/pnr_top.mk
 include scripts/checks_timing.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 # Model and vectors
 .PHONY: model cases
@@ -163,7 +164,12 @@ signoff: views
 
 # Continuous integration
 .PHONY: ci
-ci: model bench check-sync check-sync-bad tile-place eqcheck-tile eqcheck-tile-fault early check-layout
+ci: model bench eco-bench-ci check-sync check-sync-bad tile-place eqcheck-tile eqcheck-tile-fault early check-layout
+
+# Release 1.1's testbench on the patched RTL
+.PHONY: eco-bench-ci
+eco-bench-ci: eco-source
+	$(SIGNOFF) run signoff/assens_tx_eco.toml --only lock,design,bench --out build/signoff-eco-ci
 
 .PHONY: help
 help:

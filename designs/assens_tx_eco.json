@@ -1,0 +1,103 @@
+{
+  "top": "assens_tx",
+  "files": [
+    "build/eco/src/rtl/assens_pkg.sv",
+    "build/eco/src/rtl/common/assens_clock_gate.sv",
+    "build/eco/src/rtl/common/assens_sync.sv",
+    "build/eco/src/rtl/common/assens_sram_256x64.sv",
+    "build/eco/src/rtl/common/assens_sram_32x46.sv",
+    "build/eco/src/rtl/tile/assens_hilbert.sv",
+    "build/eco/src/rtl/tile/assens_mixer.sv",
+    "build/eco/src/rtl/tile/assens_notch.sv",
+    "build/eco/src/rtl/tile/assens_precomp.sv",
+    "build/eco/src/rtl/tile/assens_relay.sv",
+    "build/eco/src/rtl/tile/assens_tile.sv",
+    "build/eco/src/rtl/top/assens_adopt.sv",
+    "build/eco/src/rtl/top/assens_apb_regs.sv",
+    "build/eco/src/rtl/top/assens_capture.sv",
+    "build/eco/src/rtl/top/assens_coef_store.sv",
+    "build/eco/src/rtl/top/assens_command.sv",
+    "build/eco/src/rtl/top/assens_control.sv",
+    "build/eco/src/rtl/top/assens_error_capture.sv",
+    "build/eco/src/rtl/top/assens_lms.sv",
+    "build/eco/src/rtl/top/assens_reset_sync.sv",
+    "build/eco/src/rtl/top/assens_round.sv",
+    "build/eco/src/rtl/top/assens_shadow.sv",
+    "build/eco/src/rtl/top/assens_status.sv",
+    "build/eco/src/rtl/top/assens_wrap.sv",
+    "build/eco/src/rtl/assens_tx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "dsp_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "dsp_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "assens_tx_tb",
+    "files": [
+      "build/eco/src/tb/models/fakeram_256x64.sv",
+      "build/eco/src/tb/models/fakeram_32x46.sv",
+      "build/eco/src/tb/assens_tx_tb_pkg.sv",
+      "build/eco/src/tb/assens_tx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_cmd +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_adopt +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=slow_errors +seed=5",
+      "+test=adopt_update +seed=6",
+      "+test=retune +seed=7",
+      "+test=collisions +seed=8",
+      "+test=saturate +seed=9",
+      "+test=store +seed=10"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/assens_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_32x46",
+    "assens_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "tools/pnr.mk",
+    "sdc": [
+      "constraints/assens_tx.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dac_samples_per_cycle",
+    "claimed": 16
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
