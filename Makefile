@@ -42,6 +42,7 @@ include tools/pnr_top.mk
 include scripts/checks_timing.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include tools/eco.mk
 
 # Model and vectors
 .PHONY: model cases
@@ -144,21 +145,40 @@ picture: $(PICTURES)
 tile-picture: $(FIGURES)/assens_tile_placed.png
 top-picture: $(FIGURES)/assens_tx_placed.png
 
-# Full sign-off of both levels and the project's own checks
+# Full sign-off of both levels and the project's own checks, for release
+# 1.0 and then for release 1.1, whose top is the ECO on 1.0's routed top.
+# The 1.0 databases must keep the digests of the release-1.0 run.
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS = check-scan-tile check-scan-top check-xprop check-sync check-flat-timing check-views \
 	check-clock check-cells check-timing-bad check-utilization check-layout-top check-block-views check-handoff
 
-.PHONY: signoff views
+.PHONY: signoff views check-release-1.0
 views: tile-final tile-views top-final top-views
 
-signoff: views
-	@status=0; \
+check-release-1.0: tile-final top-final
+	@echo "release 1.0 databases against the digests of the release-1.0 run"
+	@sha256sum -c eco/release-1.0.sha256
+
+# The top's and the ECO's sign-off read the tile's run, so they follow it,
+# and then run beside each other and beside the own checks, each branch
+# with its own log
+SIGNOFF_LOGS = build/logs
+signoff: views eco-final eco-views
+	@status=0; mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory check-release-1.0 || { echo "signoff: check-release-1.0 failed"; status=1; }; \
 	$(SIGNOFF) run signoff/assens_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/assens_tx.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for name in assens_tx assens_tx_eco; do \
+		( $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff-$$name.log 2>&1; \
+			echo $$? > $(SIGNOFF_LOGS)/signoff-$$name.status ) & \
+	done; \
+	( checks=0; for check in $(OWN_CHECKS); do \
 		echo "make $$check"; \
-		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; checks=1; }; \
+	done > $(SIGNOFF_LOGS)/own-checks.log 2>&1; echo $$checks > $(SIGNOFF_LOGS)/own-checks.status ) & \
+	wait; \
+	for name in signoff-assens_tx signoff-assens_tx_eco own-checks; do \
+		echo "== $$name, log in $(SIGNOFF_LOGS)/$$name.log"; cat $(SIGNOFF_LOGS)/$$name.log; \
+		[ "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 ] || { echo "signoff: $$name failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -174,3 +194,4 @@ eco-bench-ci: eco-source
 .PHONY: help
 help:
 	@echo "make model | cases | bench | check-sync | synth | tile-place | top-place | views | eqcheck-tile | early | check-layout | ci | signoff | handoff | picture"
+	@echo "release 1.1: make eco-source | eco-bench | eco-synth | eco-patch | eco-final | eco-views | eco-report"

@@ -141,18 +141,18 @@ a read of a write-only one are refused. Release 1.0 has no ``REVISION``, so
 there every access to 0x02C is refused as well. ``ID`` and ``REVISION`` are
 constants, and every other register resets to 0.
 
-=== ============== ==================================================================================
+==== ============== ==================================================================================
 Code Command       Action in the ``dsp_clk`` domain
-=== ============== ==================================================================================
-1   APPLY          the 16 staged cosines and sines become live in every position on one edge
-2   CAPTURE        starts a capture round with ``CTRL.skip`` and ``CTRL.mu``
-3   SHADOW_WRITE   the shadow set becomes the 8 staged ``SHADOW_i`` values on one edge
-4   SHADOW_READ    the staged ``SHADOW_i`` registers take the shadow set
-5   STORE_LOAD     the shadow set takes bin ``STORE_ADDR.bin`` of the store, if its parity and valid bits hold
-6   STORE_SAVE     both words of the bin take the shadow set, with parity, valid 1 and adapted
-7   STORE_WRITE    word ``STORE_ADDR.word`` of the bin takes ``STORE_WDATA`` as written
-8   STORE_READ     ``STORE_RDATA`` takes word ``STORE_ADDR.word`` of the bin
-=== ============== ==================================================================================
+==== ============== ==================================================================================
+1    APPLY          the 16 staged cosines and sines become live in every position on one edge
+2    CAPTURE        starts a capture round with ``CTRL.skip`` and ``CTRL.mu``
+3    SHADOW_WRITE   the shadow set becomes the 8 staged ``SHADOW_i`` values on one edge
+4    SHADOW_READ    the staged ``SHADOW_i`` registers take the shadow set
+5    STORE_LOAD     the shadow set takes bin ``STORE_ADDR.bin`` of the store, if its parity and valid bits hold
+6    STORE_SAVE     both words of the bin take the shadow set, with parity, valid 1 and adapted
+7    STORE_WRITE    word ``STORE_ADDR.word`` of the bin takes ``STORE_WDATA`` as written
+8    STORE_READ     ``STORE_RDATA`` takes word ``STORE_ADDR.word`` of the bin
+==== ============== ==================================================================================
 
 Other codes are refused.
 

@@ -7,6 +7,24 @@ synth = "build/eco/assens_tx/synth.v"
 def = "build/eco/top/final/assens_tx.def"
 gds = "build/eco/top/final/assens_tx.gds"
 
+# The ECO starts from the released routed top. It adds cells in free
+# sites and reroutes, so every released cell keeps its place, and the base
+# layers change where the new cells take the place of fill.
+[frozen]
+start = "build/top/final/assens_tx.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "_20312_", "_20317_", "_20318_", "_20319_", "_20320_", "_20323_", "_20358_", "_20359_",
+  "_20360_", "_20362_", "_20363_", "_20366_", "_20367_", "_20369_", "_20372_", "_20374_",
+  "_20375_", "_20376_", "_20378_", "_20379_", "_20380_", "_20382_", "_20384_", "_20578_",
+  "_20579_", "_20580_", "_20581_", "_20582_", "_20583_", "_20584_", "_20585_", "_20586_",
+  "_29111_", "_29112_", "hold12458", "hold14718", "load_slew10422", "load_slew10423", "load_slew10427", "load_slew10428",
+  "rebuffer1032", "rebuffer10474", "rebuffer10475", "rebuffer6297", "rebuffer6298", "rebuffer6299", "rebuffer6300", "rebuffer6301",
+  "rebuffer6302", "rebuffer7341", "rebuffer7342", "rebuffer8005", "rebuffer8019", "rebuffer8020", "rebuffer9554", "rebuffer9555",
+  "remap11473",
+]
+reason = "the released gates of the three changed registers' read and error cones that no other logic reads after the ECO, swept as dead"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/assens_tx.func.sdc"]
@@ -96,3 +114,27 @@ reason = "status and read-back data, held by the dsp_clk side from before its re
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB addresses are byte addresses of 32-bit registers, so the two lowest bits are ignored"
+
+# Targets of the ECO, set before its sign-off run from the patch (77 cells
+# on 77 nets, 57 dead cells, 140 released nets that gain loads) and the
+# stage's development run on it (470 cells added, 2,271 nets with a new
+# wire), with about 10% to spare
+[[goal]]
+figure = "cells_added"
+max = 520
+
+[[goal]]
+figure = "cells_removed"
+max = 57
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2800
