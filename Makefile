@@ -43,6 +43,7 @@ include scripts/checks_timing.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include tools/eco.mk
+include scripts/eco_checks.mk
 
 # Model and vectors
 .PHONY: model cases
@@ -130,6 +131,16 @@ $(FIGURES)/assens_tx_congestion.png: $(call content,$(TOP_BUILD)/reports/congest
 	$(PICTURE) congestion --scale 0.19 --step 4 --lef $(BLOCK_LEFS) --caption "global route of the top" \
 		$(TOP_BUILD)/reports/congestion_map.csv $(TOP_BUILD)/assens_tx.def $@
 
+# Release 1.1's top with the cells that the ECO added in red. The ECO stage
+# lists its changes beside its database.
+$(ECO_TOP)/reports/eco_nets.cells.txt: $(call content,$(ECO_TOP)/1_patch.odb) ;
+
+$(FIGURES)/assens_tx_eco.png: $(call content,$(ECO_FINAL)/assens_tx.def $(ECO_TOP)/reports/eco_nets.cells.txt \
+		$(TILE_BUILD)/final/assens_tile.lef flow/common/picture.py)
+	awk '$$1 == "added" {print $$2}' $(ECO_TOP)/reports/eco_nets.cells.txt > $(ECO_TOP)/reports/eco_added.txt
+	$(PICTURE) layout $(TOP_PICTURE) --mark $(ECO_TOP)/reports/eco_added.txt --mark-label "cells added by the ECO" \
+		--caption "release 1.1, the ECO on the routed top" $(ECO_FINAL)/assens_tx.def $@
+
 # Signal pins of the top by edge, for the integration notes
 $(FIGURES)/assens_tx_pins.png: $(call content,$(TOP_FINAL)/assens_tx.def $(TILE_BUILD)/final/assens_tile.lef flow/common/picture.py)
 	$(PICTURE) pins --scale 0.4 --lef $(BLOCK_LEFS) --caption "signal pins of assens_tx, M5 north and south, M4 west" \
@@ -138,9 +149,10 @@ $(FIGURES)/assens_tx_pins.png: $(call content,$(TOP_FINAL)/assens_tx.def $(TILE_
 .PHONY: pin-map
 pin-map: $(FIGURES)/assens_tx_pins.png
 
-PICTURES = $(foreach name,assens_tile_placed assens_tile_routed assens_tx_placed assens_tx_routed assens_tx_congestion,$(FIGURES)/$(name).png)
+PICTURES = $(foreach name,assens_tile_placed assens_tile_routed assens_tx_placed assens_tx_routed assens_tx_congestion assens_tx_eco,$(FIGURES)/$(name).png)
 
-.PHONY: picture tile-picture top-picture
+.PHONY: picture tile-picture top-picture eco-picture
+eco-picture: $(FIGURES)/assens_tx_eco.png
 picture: $(PICTURES)
 tile-picture: $(FIGURES)/assens_tile_placed.png
 top-picture: $(FIGURES)/assens_tx_placed.png
@@ -171,7 +183,7 @@ signoff: views eco-final eco-views
 		( $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff-$$name.log 2>&1; \
 			echo $$? > $(SIGNOFF_LOGS)/signoff-$$name.status ) & \
 	done; \
-	( checks=0; for check in $(OWN_CHECKS); do \
+	( checks=0; for check in $(OWN_CHECKS) eco-checks; do \
 		echo "make $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; checks=1; }; \
 	done > $(SIGNOFF_LOGS)/own-checks.log 2>&1; echo $$checks > $(SIGNOFF_LOGS)/own-checks.status ) & \
@@ -181,6 +193,9 @@ signoff: views eco-final eco-views
 		[ "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 ] || { echo "signoff: $$name failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Both releases' hand-off folders
+handoff: handoff-1.1
 
 # Continuous integration
 .PHONY: ci
@@ -194,4 +209,4 @@ eco-bench-ci: eco-source
 .PHONY: help
 help:
 	@echo "make model | cases | bench | check-sync | synth | tile-place | top-place | views | eqcheck-tile | early | check-layout | ci | signoff | handoff | picture"
-	@echo "release 1.1: make eco-source | eco-bench | eco-synth | eco-patch | eco-final | eco-views | eco-report"
+	@echo "release 1.1: make eco-source | eco-bench | eco-synth | eco-patch | eco-final | eco-views | eco-checks | handoff-1.1"

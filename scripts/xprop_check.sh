@@ -26,8 +26,9 @@ echo "xprop: $level $view ($design)"
 if [ "$view" = rtl ]; then
   top=assens_tx
   [ "$level" = tile ] && top=assens_tile
+  design_file=${XPROP_DESIGN:-designs/$top.json}
   mapfile -t sources < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" \
-    "designs/$top.json") || fail "no file list in designs/$top.json"
+    "$design_file") || fail "no file list in $design_file"
   models=("${sources[@]}")
 else
   [ -f "$design" ] || fail "missing $design"

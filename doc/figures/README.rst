@@ -17,6 +17,9 @@ Picture                        Generator                             Layout
                                                                      by ``flow/top/report_congestion.tcl`` from
                                                                      ``build/top/12_global_route.odb``
 ``assens_tx_pins.png``         ``flow/common/picture.py pins``       ``build/top/final/assens_tx.def`` (``make pin-map``)
+``assens_tx_eco.png``          ``flow/common/picture.py layout``     ``build/eco/top/final/assens_tx.def``, release 1.1,
+                               ``--mark``                            with the cells that the ECO added
+                                                                     (``make eco-picture``)
 ============================== ===================================== ===================================================
 
 Reading the pictures
@@ -47,3 +50,8 @@ regular pattern. A layer that a block closes over its whole area is left out
 of the sum there: M2 to M5 over the tiles and M2 to M4 over the SRAMs. The
 ticks on the colour scale mark 50%, 75% and 100%. The global route aims at
 75%, because every layer is given a 25% adjustment.
+
+The ECO picture draws every cell that the release 1.1 ECO added in red, over
+the released top whose units are drawn pale. The new cells sit in the
+channels between the SRAMs and beside the APB registers, where the cones of
+``apb_prdata[0]``, ``apb_prdata[8]`` and ``apb_pslverr`` gather their inputs.

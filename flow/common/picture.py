@@ -472,6 +472,17 @@ def layout_picture(args):
     if unnamed:
         sys.exit(f"blocks without a label: {' '.join(unnamed[:5])}")
     labels, shown = assign_units(level, cells, nets)
+
+    # Draw the cells that a file names in a colour of their own, and the
+    # rest pale, so that a change shows against the layout it was made in
+    if args.mark:
+        names = set(open(args.mark).read().split())
+        marked = np.array([cell["name"] in names for cell in cells])
+        if not marked.any():
+            sys.exit(f"no cell of {args.mark} is placed in {args.def_file}")
+        labels = [(label, tuple(255 - (255 - value) // 4 for value in colour)) for label, colour in labels]
+        labels.append((args.mark_label, hex_colour("#e00000")))
+        shown[marked] = len(labels) - 1
     counts = collections.Counter(shown.tolist())
     for number, (label, _) in enumerate(labels):
         print(f"unit {label}: {counts.get(number, 0)} cells", flush=True)
@@ -758,6 +769,8 @@ def main():
     layout.add_argument("--legend", choices=("right", "below"), default="below")
     layout.add_argument("--columns", type=int, default=4)
     layout.add_argument("--caption", default="")
+    layout.add_argument("--mark", help="file of instance names to draw in red")
+    layout.add_argument("--mark-label", default="marked cells")
     layout.add_argument("def_file")
     layout.add_argument("out")
     congestion = commands.add_parser("congestion", help="global route usage over capacity, with blocks")
