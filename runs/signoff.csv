@@ -30,3 +30,19 @@ assens_tx,setup_slack_ns,0.061183
 assens_tx,synth_cells,15046
 assens_tx,timed_endpoints,26160
 assens_tx,wire_length_um,435013
+assens_tx_eco,bench_adopt_cycles,0
+assens_tx_eco,bench_dac_samples_per_cycle,16
+assens_tx_eco,bench_update_cycles,8131
+assens_tx_eco,cell_area_um2,3581.78
+assens_tx_eco,core_area_um2,40850.1
+assens_tx_eco,die_area_um2,40850.1
+assens_tx_eco,excepted_endpoints,2776
+assens_tx_eco,exceptions,26
+assens_tx_eco,hold_slack_ns,0.008369
+assens_tx_eco,max_delays_ns,1
+assens_tx_eco,period_ns,1
+assens_tx_eco,power_mw,146.812
+assens_tx_eco,setup_slack_ns,0.061175
+assens_tx_eco,synth_cells,15016
+assens_tx_eco,timed_endpoints,26160
+assens_tx_eco,wire_length_um,444477
