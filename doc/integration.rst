@@ -11,32 +11,52 @@ and 2.16 um up), and an origin on that grid keeps its pins on the M4 and M5
 tracks and its rows on the chip's rows. Its signals use M1 to M7, M8 and M9
 carry its power grid, and its supply pins are on M9.
 
-The figures below come from the full sign-off of each level and from the
-project's checks in ``make signoff`` at commit 59d92d3, the run of release 1.0
-(``runs/release-1.0.rst``), and each names its run.
+The figures below are those of release 1.1. They come from the full sign-off
+of the tile and of the ECO'd top and from the project's checks in ``make
+signoff`` at commit 46c2a78, the run of release 1.1 (``runs/eco-1.1.rst``),
+and each names its run. Release 1.0's figures are in ``runs/release-1.0.rst``.
+
+Releases
+--------
+
+============ ======== ==========================================================================
+Release      Commit   Content
+============ ======== ==========================================================================
+1.0          59d92d3  the block as first signed off
+1.1          46c2a78  adds the read-only register ``REVISION`` (0x02C, ``0x00000101``) as an
+                      ECO on 1.0's routed top
+============ ======== ==========================================================================
+
+Release 1.1 changes only the top's standard cells and wires: 470 cells were
+added in free sites, 57 that the change left unread were removed, and no
+released cell moved or changed size. The outline, the pins and the abstract
+are 1.0's (the LEF is the same file), as are the tile, its views and its
+GDS, so a floorplan made for 1.0 takes 1.1 unchanged. The block's Liberty
+views change on the APB arcs. Software tells the releases apart by reading
+0x02C, which 1.0 refuses with ``apb_pslverr`` set.
 
 Views
 -----
 
-``make handoff`` rebuilds both levels and collects what you need in two
-folders. ``build/handoff/assens_tx/`` holds the block's layout, abstract,
-netlist, parasitics, timing views at SS, TT and FF and its constraints for
-the ``func`` and ``shift`` modes. ``build/handoff/assens_tile/`` holds the same
-for the tile, which you need only to time the block flat (Timing the block,
+``make handoff`` rebuilds both levels and both releases and collects what
+you need in ``build/handoff-1.1`` for release 1.1 and in ``build/handoff`` for
+release 1.0, each with two folders. ``assens_tx/`` holds the block's layout,
+abstract, netlist, parasitics, timing views at SS, TT and FF and its
+constraints for the ``func`` and ``shift`` modes. ``assens_tile/`` holds the
+same for the tile, which you need only to time the block flat (Timing the block,
 below). The constraints there are resolved, so they name their reference
 registers directly. The copies in ``constraints/`` compute those references
 with procedures that the sign-off command installs instead.
 
 Each Liberty view was written in a session with its corner alone loaded. In
-the release run, the block's views agreed with the block's extracted timing on
-every boundary arc within 7.1 ps at SS, 6.4 ps at TT and 5.4 ps at FF
-(``make check-block-views``; the four ports that a view cannot carry are
-listed in ``runs/handoff.rst``), and the tile's within 0.7 ps (``make
-check-views``). ``make check-handoff`` read each level's LEF, Liberty and
-constraints in a fresh plain session at SS, TT and FF, linked a one-instance
-wrapper, placed the block and timed its ports; the block's outline and 700
-pins matched the DEF. ``build/handoff/SHA256SUMS`` lists the digests of the
-files.
+the release run, the 1.1 block's views agreed with its extracted timing on
+every boundary arc within 7.6 ps at SS, 6.8 ps at TT and 5.6 ps at FF
+(``make eco-checks``; the four ports that a view cannot carry are listed in
+``runs/handoff.rst``), and the tile's within 0.7 ps (``make check-views``).
+The hand-off check read each level's LEF, Liberty and constraints in a fresh
+plain session at SS, TT and FF, linked a one-instance wrapper, placed the
+block and timed its ports; the block's outline and 700 pins matched the DEF.
+``SHA256SUMS`` in each folder lists the digests of its files.
 
 Pins
 ----
@@ -117,39 +137,39 @@ last column is the latest late edge.
      - Mean in the top sign-off (ps)
      - Latest late edge (ps)
    * - SS
-     - 461.0
-     - 471.1
+     - 461.1
+     - 471.2
      - 490.0
-     - 471.6
-     - 468.0
+     - 471.8
+     - 468.1
      - 523.5
    * - TT
      - 327.8
-     - 336.8
+     - 336.9
      - 347.4
-     - 335.8
-     - 333.9
-     - 371.1
+     - 335.9
+     - 334.0
+     - 371.7
    * - FF
      - 251.0
-     - 259.6
-     - 269.0
-     - 258.0
-     - 257.1
-     - 287.6
+     - 259.7
+     - 269.5
+     - 258.1
+     - 257.2
+     - 288.1
 
-All columns but the sixth come from ``make check-clock`` on the layout of
-59d92d3, which times the block flat from the layout's own parasitics, one
-corner a session. The sixth is the mean that the top sign-off at 59d92d3
-measured over the top's own registers, with the tiles timed on their models.
-The limits are 590 ps from the block pin to any register and 100 ps of skew,
-and the spread is 29.0 ps at SS. The tile clock pins are reached between
-155.8 and 162.7 ps at SS. The SRAM clock pins are clocked ahead of the
+All columns but the sixth come from the clock check of ``make eco-checks`` on
+the 1.1 layout at 46c2a78, which times the block flat from the layout's own
+parasitics, one corner a session. The sixth is the mean that the ECO
+sign-off at 46c2a78 measured over the top's own registers, with the tiles
+timed on their models. The limits are 590 ps from the block pin to any
+register and 100 ps of skew, and the spread is 28.9 ps at SS. The tile clock
+pins are reached between 155.8 and 162.8 ps at SS. The SRAM clock pins are clocked ahead of the
 registers, to give their inputs hold time, and are not in the table.
 
 ``apb_clk`` enters at the top of the west edge and has a small tree of its
-own. The top sign-off at 59d92d3 gives its mean arrival as 231.9, 165.8 and
-127.8 ps at SS, TT and FF. It is asynchronous to ``dsp_clk``.
+own. The ECO sign-off at 46c2a78 gives its mean arrival as 233.6, 167.1 and
+128.8 ps at SS, TT and FF. It is asynchronous to ``dsp_clk``.
 
 Port budgets
 ------------
@@ -184,9 +204,9 @@ The clock uncertainty is 30 ps for setup and 8 ps for hold on ``dsp_clk`` in
 ``func`` mode, and 300 ps and 8 ps otherwise. ``scan_en`` is held at 0 in
 ``func`` mode and at 1 in ``shift`` mode.
 
-The top sign-off at 59d92d3 met every budget, with a setup slack of
+The ECO sign-off at 46c2a78 met every budget, with a setup slack of
 +61.2 ps at SS and a hold slack of +8.4 ps at FF over the whole block. The
-registers on the port paths lie within 15.3 ps of the mean at SS (the limit
+registers on the port paths lie within 15.1 ps of the mean at SS (the limit
 is 50 ps).
 
 Resets
@@ -220,8 +240,8 @@ source, so your grid must connect to all 30 straps of each net.
 ============ ======================= ======================= ===============================
 Level        VDD                     VSS                     Run
 ============ ======================= ======================= ===============================
-Top          0.72% (5.06 mV)         0.66% (4.60 mV)         top sign-off at 59d92d3
-Tile         0.37% (2.60 mV)         0.37% (2.58 mV)         tile sign-off at 59d92d3
+Top          0.72% (5.06 mV)         0.66% (4.60 mV)         ECO sign-off at 46c2a78
+Tile         0.37% (2.60 mV)         0.37% (2.58 mV)         tile sign-off at 46c2a78
 ============ ======================= ======================= ===============================
 
 The drops of the two levels add, so the block drops at most 1.09% on VDD.
@@ -234,18 +254,22 @@ simulation without cell delays, so glitch power is not counted.
 =============================== ============ ==========================================
 Part                            Power (mW)   Basis
 =============================== ============ ==========================================
-One tile                        9.78         tile sign-off at 59d92d3
+One tile                        9.78         tile sign-off at 46c2a78
 Eight tiles                     78.27        eight times the tile's own figure
-Top cells                       13.98        clock tree 2.69, registers 5.32, logic 5.97
+Top cells                       14.01        clock tree 2.69, registers 5.32, logic 6.00
 SRAMs, their Liberty views      31.03        estimate
-SRAMs, assumed power            23.50        estimate, see below
-Block                           146.78       top sign-off at 59d92d3, estimate
+SRAMs, assumed power            23.50        assumption, see below
+Block                           146.81       ECO sign-off at 46c2a78, estimate
 =============================== ============ ==========================================
 
 The tile's 9.78 mW contains 1.40 mW of clock tree, 5.21 mW of registers and
-3.17 mW of logic. The two SRAM rows are derived from the top sign-off's
-figures. Sign-off adds an assumed power to each SRAM on top of what its
-Liberty view gives (``signoff/assens_tx.toml``, ``power.macro_mw``):
+3.17 mW of logic. The two SRAM rows are derived from the ECO sign-off's
+figures. Release 1.0's top cells take 13.98 mW, and its block 146.78 mW.
+
+The SRAMs' 54.53 mW is the part of the block's power that you can replace
+with your own figures. It is the power of their Liberty views (31.03 mW, or
+about 2.82 mW for each of the 11 macros) plus an assumed power that sign-off
+adds on top of it (``power.macro_mw`` in ``signoff/assens_tx.limits.toml``):
 
 ================== ====== =============== ==========
 Macro              Count  Assumed power   Total
@@ -253,6 +277,13 @@ Macro              Count  Assumed power   Total
 ``fakeram_256x64`` 9      2.5 mW          22.5 mW
 ``fakeram_32x46``  2      0.5 mW          1.0 mW
 ================== ====== =============== ==========
+
+The assumed power is added to the Liberty power and does not replace it, so
+the SRAMs are partly counted twice. Without the assumed power the block takes
+123.31 mW, and without the SRAMs 92.28 mW. To use your own SRAM figures, add
+them to the 92.28 mW. In a sign-off run you can drop ``power.macro_mw`` to
+count the Liberty power alone, or set it for each macro to the part of your
+figure above the 2.82 mW that its Liberty view already gives.
 
 Scan
 ----
@@ -270,8 +301,9 @@ Chain    Registers                        Clock    Length  Output
 ======== ================================ ======== ======= ========
 
 The scan registers have only an inverted output, so a chain of odd length
-returns the complement of the bits shifted in. ``make check-scan-top`` shifted
-through all 18 chains of the final netlists at 59d92d3 and passed. The clock
+returns the complement of the bits shifted in. The scan check of ``make
+eco-checks`` shifted through all 18 chains of the 1.1 netlists at 46c2a78 and
+passed. The ECO added no register, so the chains are 1.0's. The clock
 gates open while ``scan_en`` is 1, so every register shifts.
 
 Timing the block
@@ -297,8 +329,8 @@ them, so that they measure the built tree. ``scripts/timing/block_timing.tcl``
 and ``scripts/timing/clock_arrival.tcl`` are worked examples, and
 ``make check-flat-timing`` runs both views at SS and FF in both modes.
 
-On the layout of 59d92d3 the two views agree within 3.4 ps on every port of
-the block and every tile pin (the limit is 10 ps). The models hide paths
+On the 1.1 layout at 46c2a78 the two views agree within 3.1 ps on every port
+of the block and every tile pin (the limit is 10 ps). The models hide paths
 inside the tiles, so the flat view is worse inside them (setup +24.5 ps flat
 against +51.7 ps on the models at SS, hold +7.1 against +8.3 ps at FF). The
 tile's views match its own extracted timing within 0.7 ps at SS and TT and
@@ -323,8 +355,15 @@ The tile contains no SRAM, so its power and drop are not estimates.
 Not checked
 -----------
 
-* Dynamic drop and current density were not analysed. The static drop
-  assumes ideal sources on all M9 straps.
+* Dynamic drop was not analysed. The static drop assumes ideal sources on
+  all M9 straps.
+* Current density is not checked, because the technology LEF of the ASAP7
+  kit has no current-density rules. In the ECO sign-off at 46c2a78 the
+  current that enters the grid through one M9 pin shape is at most 10.3 mA on
+  VDD and 11.4 mA on VSS, and 7.0 mA on average over the 30 shapes of each
+  net (``runs/signoff/assens_tx_eco.pin_currents.txt``). It follows from the
+  block's power and is an estimate like that power.
+  You can judge these currents with the rules of your own process.
 * Power was taken at TT only, and without glitches.
 * Scan was simulated in shift mode only, and capture mode was not.
 * In ``shift`` mode the flat check leaves out 960 ``dsp_clk`` registers behind

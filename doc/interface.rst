@@ -142,7 +142,7 @@ there every access to 0x02C is refused as well. ``ID`` and ``REVISION`` are
 constants, and every other register resets to 0.
 
 ==== ============== ==================================================================================
-Code Command       Action in the ``dsp_clk`` domain
+Code Command        Action in the ``dsp_clk`` domain
 ==== ============== ==================================================================================
 1    APPLY          the 16 staged cosines and sines become live in every position on one edge
 2    CAPTURE        starts a capture round with ``CTRL.skip`` and ``CTRL.mu``

@@ -217,6 +217,34 @@ The record of each run is in the file named in the last column.
      - 0
      - tile 2,039.5, top 3,529.3
      - ``release-1.0.rst``
+   * - top, release 1.1 ECO, tries with the router's overflow passes or repair
+       after the route
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 314 to 723 (incremental)
+     - 41 to 874, or one slew miss left
+     - n/a
+     - ``eco-1.1.rst``
+   * - top, release 1.1 ECO as kept, on 1.0's routed top
+     - sign-off, hand-off
+     - +61.2
+     - 0
+     - +8.4
+     - n/a
+     - 0
+     - 3,581.8
+     - ``eco-1.1.rst``
+   * - all, release 1.1: ``make signoff`` at 46c2a78 from a clean checkout
+     - sign-off, hand-off
+     - tile +33.7, 1.0 top +61.2, 1.1 top +61.2
+     - 0
+     - tile +5.3, tops +8.4
+     - n/a
+     - 0
+     - tile 2,039.5, tops 3,529.3 and 3,581.8
+     - ``eco-1.1.rst``
    * - both, layout pictures and the congestion map
      - pictures
      - n/a

@@ -44,7 +44,7 @@ top sign-off               SIGNOFF PASS, 29 checks passed (``goals`` passed: 40,
 ``check-handoff``          PASS, every view of both levels read, linked and placed at SS, TT and FF
 ========================== ==========================================================================
 
-Sign-off figures (``runs/signoff/``): tile setup +33.7 ps at SS, hold +5.3 ps
+Sign-off figures: tile setup +33.7 ps at SS, hold +5.3 ps
 at FF, static drop 0.37%, power 9.78 mW; top setup +61.2 ps at SS, hold
 +8.4 ps at FF, static drop 0.72% and power 146.78 mW, both estimates since the
 SRAM views are typical only. ``make signoff`` exits with an error because
