@@ -68,7 +68,8 @@ The stage's report (``make eco-patch``)::
    eco after: misses setup 0, hold 0, shift hold 0, slew 0, capacitance 0, fanout 0
 
 Repair added 393 buffers on 229 nets, because many of the cones' nets cross
-the SRAM channels and their routes are long. The stage took 83 s.
+the SRAM channels and their routes are long. The stage took 74 s in the
+release run.
 
 Timing of the released and the ECO'd top, one mode and corner a session
 with the extracted parasitics of each (``make eco-report`` in the release
@@ -287,3 +288,9 @@ Failed or unchecked
   same way. ``make check-sync`` runs on 1.0 only.
 * The unknown-state check's bench does not read REVISION.
 
+
+CI
+--
+
+``.ci/run`` passed from clean clones of 46c2a78 (6 min 51 s) and of b2ebdbc,
+the first commit of these records (6 min 53 s), each with an empty HOME.
