@@ -67,6 +67,10 @@ The stage's report (``make eco-patch``)::
    eco router violations 0, unwired nets 0
    eco after: misses setup 0, hold 0, shift hold 0, slew 0, capacitance 0, fanout 0
 
+.. image:: ../doc/figures/assens_tx_eco.png
+   :width: 800
+   :alt: the ECO'd top with the 470 cells that the ECO added in red, in the channels between the SRAMs and beside the APB registers
+
 Repair added 393 buffers on 229 nets, because many of the cones' nets cross
 the SRAM channels and their routes are long. The stage took 74 s in the
 release run.
