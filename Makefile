@@ -34,6 +34,11 @@ stamp-always:
 # them the phony stamp-always, and redoes every stage that lists it.
 .NOTINTERMEDIATE:
 
+# Release 1.0's sources and benches, rebuilt from revision 1.1 (eco/eco.mk)
+RELEASE_1_0_SOURCE = build/release-1.0/src
+CHECK_BENCH_DIR = $(RELEASE_1_0_SOURCE)/tb
+CHECK_BENCH_READY = $(RELEASE_1_0_SOURCE)/checked
+
 include tools/synth.mk
 include tools/pnr.mk
 -include tools/eqcheck.mk
@@ -53,15 +58,19 @@ model:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# Testbench and lock at both levels
-.PHONY: bench bench-tile bench-top
+# Testbench and lock at both levels on revision 1.1, and release 1.0's bench
+# on its own sources
+.PHONY: bench bench-tile bench-top bench-1.0
 bench: bench-tile bench-top
 
 bench-tile:
-	$(SIGNOFF) run signoff/assens_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/assens_tile.toml --only lock,design,bench --out build/signoff-bench-tile
 
 bench-top:
-	$(SIGNOFF) run signoff/assens_tx.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/assens_tx_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench-top
+
+bench-1.0: release-1.0-source
+	$(SIGNOFF) run signoff/assens_tx.toml --only lock,design,bench --out build/signoff-bench-1.0
 
 # Constraints before routing
 .PHONY: early early-tile early-top
@@ -164,12 +173,19 @@ SIGNOFF_JOBS ?= 4
 OWN_CHECKS = check-scan-tile check-scan-top check-xprop check-sync check-flat-timing check-views \
 	check-clock check-cells check-timing-bad check-utilization check-layout-top check-block-views check-handoff
 
-.PHONY: signoff views check-release-1.0
+.PHONY: signoff views check-release-1.0 check-release-1.1
 views: tile-final tile-views top-final top-views
 
 check-release-1.0: tile-final top-final
 	@echo "release 1.0 databases against the digests of the release-1.0 run"
 	@sha256sum -c eco/release-1.0.sha256
+
+check-release-1.1: eco-final
+	@echo "release 1.1 database against the digest of the release-1.1 run"
+	@sha256sum -c eco/release-1.1.sha256
+
+.PHONY: check-releases
+check-releases: check-release-1.0 check-release-1.1
 
 # The top's and the ECO's sign-off read the tile's run, so they follow it,
 # and then run beside each other and beside the own checks, each branch
@@ -178,6 +194,7 @@ SIGNOFF_LOGS = build/logs
 signoff: views eco-final eco-views
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory check-release-1.0 || { echo "signoff: check-release-1.0 failed"; status=1; }; \
+	$(MAKE) --no-print-directory check-release-1.1 || { echo "signoff: check-release-1.1 failed"; status=1; }; \
 	$(SIGNOFF) run signoff/assens_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for name in assens_tx assens_tx_eco; do \
 		( $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff-$$name.log 2>&1; \
@@ -199,14 +216,10 @@ handoff: handoff-1.1
 
 # Continuous integration
 .PHONY: ci
-ci: model bench eco-bench-ci check-sync check-sync-bad tile-place eqcheck-tile eqcheck-tile-fault early check-layout
-
-# Release 1.1's testbench on the patched RTL
-.PHONY: eco-bench-ci
-eco-bench-ci: eco-source
-	$(SIGNOFF) run signoff/assens_tx_eco.toml --only lock,design,bench --out build/signoff-eco-ci
+ci: model bench bench-1.0 check-sync check-sync-bad tile-place eqcheck-tile eqcheck-tile-fault early check-layout
 
 .PHONY: help
 help:
 	@echo "make model | cases | bench | check-sync | synth | tile-place | top-place | views | eqcheck-tile | early | check-layout | ci | signoff | handoff | picture"
-	@echo "release 1.1: make eco-source | eco-bench | eco-synth | eco-patch | eco-final | eco-views | eco-checks | handoff-1.1"
+	@echo "release 1.0: make release-1.0-source | bench-1.0 | check-release-1.0"
+	@echo "release 1.1: make eco-synth | eco-patch | eco-final | eco-views | eco-checks | handoff-1.1 | check-release-1.1"

@@ -2,7 +2,6 @@
 
 ECO_CHECK_TOP ?= build/eco/top/final
 ECO_CHECK_SYNTH ?= build/eco/assens_tx/synth.v
-ECO_CHECK_SOURCE ?= build/eco/src
 ECO_CHECK_DESIGN ?= designs/assens_tx_eco.json
 ECO_CHECK_BUILD ?= build/eco
 ECO_HANDOFF ?= build/handoff-1.1
@@ -75,9 +74,9 @@ check-layout-final:
 	@set -o pipefail; CHECK_LEVEL=top CHECK_DEF=$(TOP_FINAL)/assens_tx.def TILE_LEF=$(TILE_FINAL)/assens_tile.lef \
 		openroad -exit -no_splash -threads 4 flow/check/check_layout.tcl 2>&1 | tee $(CHECK_BUILD)/layout-top.log
 
-# Check the unknown state after reset, the top's RTL from the patched copy
+# Check the unknown state after reset, the top's RTL of revision 1.1
 check-xprop-eco:
-	$(call timing_require,$(ECO_CHECK_DESIGN) $(ECO_CHECK_SOURCE)/patched $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST),xprop)
+	$(call timing_require,$(ECO_CHECK_DESIGN) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST),xprop)
 	@status=0; \
 	CHECK_WORK=$(CHECK_BUILD)/xprop-top-rtl XPROP_DESIGN=$(ECO_CHECK_DESIGN) scripts/xprop_check.sh top rtl || status=1; \
 	CHECK_WORK=$(CHECK_BUILD)/xprop-tile-rtl scripts/xprop_check.sh tile rtl || status=1; \

@@ -6,6 +6,7 @@ level=$1
 netlist=$2
 tile_netlist=${3:-$netlist}
 work=${CHECK_WORK:-build/checks/scan-$level}
+bench_dir=${BENCH_DIR:-tb}
 tile_chains=${TILE_CHAINS:-build/tile/scan_chains.txt}
 top_chains=${TOP_CHAINS:-build/top/scan_chains.txt}
 source "$(dirname "$0")/bench.sh"
@@ -45,7 +46,7 @@ else
     plusargs+=("+length$chain=$(chain_length "$top_chains" $chain)")
   done
   bench=scan_top_tb
-  sources=("$work/cells.v" "$tile_netlist" "$netlist" tb/models/fakeram_256x64.sv tb/models/fakeram_32x46.sv)
+  sources=("$work/cells.v" "$tile_netlist" "$netlist" "$bench_dir/models/fakeram_256x64.sv" "$bench_dir/models/fakeram_32x46.sv")
 fi
 for plusarg in "${plusargs[@]}"; do
   [ -n "${plusarg#*=}" ] || fail "no length for ${plusarg%=*} in the chain reports"
@@ -56,7 +57,7 @@ echo "scan: expected lengths ${plusargs[*]}"
 write_cell_models "${sources[@]:1}"
 
 # Simulate the shift
-printf '%s\n' "${sources[@]}" tb/scan/scan_shift_pkg.sv "tb/scan/$bench.sv" > "$work/files.f"
+printf '%s\n' "${sources[@]}" "$bench_dir/scan/scan_shift_pkg.sv" "$bench_dir/scan/$bench.sv" > "$work/files.f"
 run_bench scan "$bench" '^(SCAN CHAIN|  at |scan: phase)' 'SCAN RESULT' "${plusargs[@]}"
 
 # Sum up the measured lengths

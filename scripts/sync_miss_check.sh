@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Top bench with the synchroniser model: every run of designs/assens_tx.json
+# Top bench with the synchroniser model: every run of designs/assens_tx_eco.json
 # again, with each synchroniser's first stage taking one more edge at
 # pseudo-random changes of its input, as a flop that settles late does.
 #
@@ -15,6 +15,7 @@ if [ "${1:-}" = --no-model ]; then
   model=0
 fi
 work=${CHECK_WORK:-build/checks/sync-miss}
+design_file=${SYNC_DESIGN:-designs/assens_tx_eco.json}
 source "$(dirname "$0")/bench.sh"
 
 fail() {
@@ -27,10 +28,10 @@ rm -f "$work"/run_*.log
 
 # Sources and runs of the top bench
 mapfile -t sources < <(python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print('\n'.join(d['files'] + d['bench']['files']))" \
-  designs/assens_tx.json) || fail "no file list in designs/assens_tx.json"
+  "$design_file") || fail "no file list in $design_file"
 mapfile -t runs < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" \
-  designs/assens_tx.json) || fail "no runs in designs/assens_tx.json"
-[ "${#runs[@]}" -gt 0 ] || fail "no runs in designs/assens_tx.json"
+  "$design_file") || fail "no runs in $design_file"
+[ "${#runs[@]}" -gt 0 ] || fail "no runs in $design_file"
 write_cell_models "${sources[@]}"
 {
   [ "$model" = 1 ] && echo "+define+ASSENS_SYNC_MISS"

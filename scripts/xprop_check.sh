@@ -12,6 +12,7 @@ else
   view=netlist
 fi
 work=${CHECK_WORK:-build/checks/xprop-$level-$view}
+bench_dir=${BENCH_DIR:-tb}
 source "$(dirname "$0")/bench.sh"
 
 fail() {
@@ -39,7 +40,7 @@ else
   fi
   models=("${sources[@]}")
 fi
-[ "$level" = top ] && sources+=(tb/models/fakeram_256x64.sv tb/models/fakeram_32x46.sv)
+[ "$level" = top ] && sources+=("$bench_dir/models/fakeram_256x64.sv" "$bench_dir/models/fakeram_32x46.sv")
 
 # Write models of the cells in use, the RTL's clock gate among them
 write_cell_models "${models[@]}"
@@ -57,7 +58,7 @@ fi
 
 # Simulate from an unknown state
 bench=xprop_${level}_tb
-printf '%s\n' "$work/cells.v" "${sources[@]}" "tb/xprop/$bench.sv" > "$work/files.f"
+printf '%s\n' "$work/cells.v" "${sources[@]}" "$bench_dir/xprop/$bench.sv" > "$work/files.f"
 run_bench xprop "$bench" '^xprop' 'XPROP RESULT' "${plusargs[@]}"
 if [ "$level" = top ]; then
   summary="$cycles dsp_clk cycles checked on err_ready and the APB outputs, $dac_cycles on the DAC ports, $reads reads"
