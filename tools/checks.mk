@@ -7,18 +7,22 @@ CHECK_TOP_NETLIST ?= $(firstword $(wildcard build/top/final/assens_tx.v) build/t
 TILE_CHAINS ?= build/tile/scan_chains.txt
 TOP_CHAINS ?= build/top/scan_chains.txt
 
-export SIMULATE TILE_CHAINS TOP_CHAINS
+CHECK_BENCH_DIR ?= tb
+CHECK_BENCH_READY ?=
+BENCH_DIR = $(CHECK_BENCH_DIR)
+
+export SIMULATE TILE_CHAINS TOP_CHAINS BENCH_DIR
 
 .PHONY: check-scan-tile check-scan-top check-xprop check-scan-tile-bad check-scan-top-bad check-xprop-bad
 
-check-scan-tile:
+check-scan-tile: $(CHECK_BENCH_READY)
 	@CHECK_WORK=$(CHECK_BUILD)/scan-tile scripts/scan_shift.sh tile $(CHECK_TILE_NETLIST)
 
-check-scan-top:
+check-scan-top: $(CHECK_BENCH_READY)
 	@CHECK_WORK=$(CHECK_BUILD)/scan-top scripts/scan_shift.sh top $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
 
 # Run every view before failing
-check-xprop:
+check-xprop: $(CHECK_BENCH_READY)
 	@status=0; \
 	scripts/xprop_check.sh top rtl || status=1; \
 	scripts/xprop_check.sh tile rtl || status=1; \

@@ -1,17 +1,15 @@
-# Release 1.1 rules: synthesis of the patched RTL, the ECO on the released
-# top and its views
+# Release 1.1 rules: synthesis of revision 1.1, the ECO on the released top
+# and its views
 
 ECO_BUILD ?= build/eco
-ECO_SOURCE ?= $(ECO_BUILD)/src
 ECO_TOP = $(ECO_BUILD)/top
 ECO_FINAL = $(ECO_TOP)/final
 ECO_SYNTH = $(ECO_BUILD)/assens_tx/synth.v
 ECO_START = $(TOP_BUILD)/15_finish.odb
 ECO_SCRIPTS = flow/eco/patch.tcl $(TOP_SCRIPTS)
 
-# Synthesize the patched copy with the released script and constraints
-$(ECO_SYNTH): SYNTH_RTL = $(ECO_SOURCE)/rtl
-$(ECO_SYNTH): $(ECO_SOURCE)/patched $(call content,$(ECO_SOURCE)/inputs.sha256 constraints/assens_tx.func.sdc $(SYNTH_SCRIPT))
+# Synthesize revision 1.1 in rtl/ with the released script and constraints
+$(ECO_SYNTH): $(call content,$(SYNTH_FILES_assens_tx) constraints/assens_tx.func.sdc $(SYNTH_SCRIPT))
 	$(synth_recipe)
 
 # Cones of the registers that the change alters, from both netlists

@@ -22,7 +22,10 @@ endef
 $(SYNTH_BUILD)/assens_tile/synth.v: $(call content,$(SYNTH_FILES_assens_tile) constraints/assens_tile.func.sdc $(SYNTH_SCRIPT))
 	$(synth_recipe)
 
-$(SYNTH_BUILD)/assens_tx/synth.v: $(call content,$(SYNTH_FILES_assens_tx) constraints/assens_tx.func.sdc $(SYNTH_SCRIPT))
+# Release 1.0's top from its rebuilt sources
+$(SYNTH_BUILD)/assens_tx/synth.v: SYNTH_RTL = $(RELEASE_1_0_SOURCE)/rtl
+$(SYNTH_BUILD)/assens_tx/synth.v: $(RELEASE_1_0_SOURCE)/checked $(call content,$(RELEASE_1_0_SOURCE)/rtl.sha256 \
+		constraints/assens_tx.func.sdc $(SYNTH_SCRIPT))
 	$(synth_recipe)
 
 .PHONY: synth synth-assens_tile synth-assens_tx
