@@ -130,16 +130,21 @@ Offset  Name             Access Fields
 0x020   STORE_WDATA1     RW     [13:0] bits 45 to 32 of a store word
 0x024   STORE_RDATA0     RO     [31:0] bits 31 to 0 of the word read by ``STORE_READ``
 0x028   STORE_RDATA1     RO     [13:0] bits 45 to 32
-0x02C   REVISION         RO     [15:8] major, [7:0] minor, ``0x00000101`` from release 1.1 on
+0x02C   REVISION         RO     [15:8] major, [7:0] minor revision of the function, ``0x00000101``
 0x040   SHADOW_0 to _7   RW     [9:0] staged coefficient ``w[i]`` at ``0x040 + 4i``
 0x080   COS_0 to _15     RW     [7:0] staged cosine of position ``p`` at ``0x080 + 4p``
 0x0C0   SIN_0 to _15     RW     [7:0] staged sine of position ``p`` at ``0x0C0 + 4p``
 ======= ================ ====== =====================================================================
 
 Reserved bits read 0. Every other address, a write to a read-only register and
-a read of a write-only one are refused. Release 1.0 has no ``REVISION``, so
-there every access to 0x02C is refused as well. ``ID`` and ``REVISION`` are
-constants, and every other register resets to 0.
+a read of a write-only one are refused. ``ID`` and ``REVISION`` are constants,
+and every other register resets to 0.
+
+``REVISION`` gives the revision of the function, not of the implementation. It
+reads ``0x00000101`` (revision 1.1) from release 1.1 on, and it changes only
+with a change of what this page describes. A new implementation of the same
+function, such as a faster speed grade, keeps ``0x00000101``. Release 1.0 has
+no ``REVISION``, so there every access to 0x02C is refused as well.
 
 ==== ============== ==================================================================================
 Code Command        Action in the ``dsp_clk`` domain
