@@ -34,7 +34,9 @@ stamp-always:
 # them the phony stamp-always, and redoes every stage that lists it.
 .NOTINTERMEDIATE:
 
-# Release 1.0's sources and benches, rebuilt from revision 1.1 (eco/eco.mk)
+# Both releases' sources and benches, rebuilt from rtl/ and tb/ (eco/eco.mk).
+# The own checks in this file judge release 1.0 and run its benches.
+RELEASE_1_1_SOURCE = build/release-1.1/src
 RELEASE_1_0_SOURCE = build/release-1.0/src
 CHECK_BENCH_DIR = $(RELEASE_1_0_SOURCE)/tb
 CHECK_BENCH_READY = $(RELEASE_1_0_SOURCE)/checked
@@ -58,19 +60,24 @@ model:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# Testbench and lock at both levels on revision 1.1, and release 1.0's bench
+# Testbench and lock at both levels on rtl/ and tb/, and each release's bench
 # on its own sources
-.PHONY: bench bench-tile bench-top bench-1.0
+.PHONY: bench bench-tile bench-top bench-1.0 bench-1.1 bench-releases
 bench: bench-tile bench-top
 
 bench-tile:
 	$(SIGNOFF) run signoff/assens_tile.toml --only lock,design,bench --out build/signoff-bench-tile
 
 bench-top:
-	$(SIGNOFF) run signoff/assens_tx_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench-top
+	$(SIGNOFF) run signoff/assens_tx_sources.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench-top
 
 bench-1.0: release-1.0-source
 	$(SIGNOFF) run signoff/assens_tx.toml --only lock,design,bench --out build/signoff-bench-1.0
+
+bench-1.1: release-1.1-source
+	$(SIGNOFF) run signoff/assens_tx_eco.toml --only lock,design,bench --out build/signoff-bench-1.1
+
+bench-releases: bench-1.0 bench-1.1
 
 # Constraints before routing
 .PHONY: early early-tile early-top
@@ -103,6 +110,43 @@ check-sync:
 check-sync-bad:
 	@CHECK_WORK=build/checks/sync-miss-bad scripts/expect_failure.sh '^SYNC FAIL: no adopt loaded on the 4th edge' \
 		build/checks/bad/sync-miss.log scripts/sync_miss_check.sh --no-model
+
+# Top bench on rtl/ with the status refresh one handshake late, which must fail
+# the round_busy bound and nothing else
+.PHONY: check-status-bound-bad
+check-status-bound-bad:
+	@tests/bad/status_bound_bad.sh
+
+# Unknown-state check of both levels' RTL in rtl/ with the bench in tb/
+.PHONY: check-xprop-sources
+check-xprop-sources:
+	@status=0; \
+	CHECK_WORK=build/checks/xprop-sources-top BENCH_DIR=tb XPROP_DESIGN=designs/assens_tx_sources.json \
+		scripts/xprop_check.sh top rtl || status=1; \
+	CHECK_WORK=build/checks/xprop-sources-tile BENCH_DIR=tb scripts/xprop_check.sh tile rtl || status=1; \
+	exit $$status
+
+# REVISION mutants: every patch in tests/mutants/revision must fail the top
+# bench, and the clean sources must pass every run
+.PHONY: check-revision-mutants check-xprop-revision-bad
+check-revision-mutants:
+	@scripts/revision_mutants.sh
+
+# The unknown-state check of the top's RTL with an unknown bit in the REVISION
+# read and with a wrong REVISION value, each of which must fail
+XPROP_REVISION_BAD = tests/mutants/xprop/revision_bit0_unknown.patch tests/mutants/revision/01_value_bit0_cleared.patch
+
+check-xprop-revision-bad:
+	@status=0; \
+	for patch in $(XPROP_REVISION_BAD); do \
+		work=build/checks/xprop-revision-bad/$$(basename $$patch .patch); \
+		rm -rf $$work; mkdir -p $$work/src; cp -r rtl $$work/src/; \
+		patch -p1 --fuzz=0 -s -d $$work/src < $$patch || { echo "$$patch does not apply to rtl/"; exit 1; }; \
+		echo "unknown-state check on the top RTL with $$patch, which must fail"; \
+		CHECK_WORK=$$work BENCH_DIR=tb XPROP_RTL_ROOT=$$work/src XPROP_DESIGN=designs/assens_tx_sources.json \
+			scripts/expect_failure.sh '^xprop: wrong REVISION read' $$work/check.log scripts/xprop_check.sh top rtl || status=1; \
+	done; \
+	exit $$status
 
 # The hand-written bad floorplan must fail each check, not crash
 check-layout-bad: build
@@ -216,10 +260,10 @@ handoff: handoff-1.1
 
 # Continuous integration
 .PHONY: ci
-ci: model bench bench-1.0 check-sync check-sync-bad tile-place eqcheck-tile eqcheck-tile-fault early check-layout
+ci: model bench bench-releases check-sync check-sync-bad check-status-bound-bad check-revision-mutants check-xprop-sources check-xprop-revision-bad tile-place eqcheck-tile eqcheck-tile-fault early check-layout
 
 .PHONY: help
 help:
-	@echo "make model | cases | bench | check-sync | synth | tile-place | top-place | views | eqcheck-tile | early | check-layout | ci | signoff | handoff | picture"
+	@echo "make model | cases | bench | check-sync | check-revision-mutants | synth | tile-place | top-place | views | eqcheck-tile | early | check-layout | ci | signoff | handoff | picture"
 	@echo "release 1.0: make release-1.0-source | bench-1.0 | check-release-1.0"
-	@echo "release 1.1: make eco-synth | eco-patch | eco-final | eco-views | eco-checks | handoff-1.1 | check-release-1.1"
+	@echo "release 1.1: make release-1.1-source | bench-1.1 | eco-synth | eco-patch | eco-final | eco-views | eco-checks | handoff-1.1 | check-release-1.1"

@@ -259,6 +259,70 @@ At one beat in four cycles from ``R`` with a skip of 1,000, the update lands at
 ``R + 8127``. At one beat a cycle with no skip, it lands at ``R + 4379``, because
 the correlation waits for the last capture row.
 
+Status
+------
+
+The ``dsp_clk`` domain sends its round status to the APB registers over a
+four-phase request and acknowledge handshake that runs all the time. The status
+word holds whether a round runs, ``round_done``, ``round_timeout``,
+``ROUND_CYCLES`` and a bit that toggles at the end of every round. The
+``dsp_clk`` side raises the request when it sees the acknowledge low, loads a new
+word on that edge and keeps it until the next rise. It drops the request when it
+sees the acknowledge high. The APB side copies the word into its mirror one
+``apb_clk`` edge after it sees the request high and raises the acknowledge on
+the same edge, and it drops the acknowledge one edge after it sees the request
+low. Each side sees the other's signal through a two-stage synchroniser.
+
+``round_busy`` reads 1 from the ``CAPTURE`` write until the mirror shows that
+round's end. It falls on the edge that loads the mirror with the toggled bit.
+A ``STATUS`` read returns the flags as they stand before the edge that ends its
+setup phase.
+
+The round's last edge is the edge that writes the update (``R + ROUND_CYCLES``),
+or ``R + 8160`` after a timeout. The status word changes on the update edge,
+but one edge after ``R + 8160`` in a timeout. The bound below runs from the
+round's last edge to the edge that ends the setup phase of the first ``STATUS``
+read that shows ``round_busy`` 0, when you poll ``STATUS`` back to back, one read
+every two ``apb_clk`` cycles. The worst case is a word loaded on the round's
+last edge, which still shows the round, so that the end waits for the whole
+next handshake. Each wait for an edge of the receiving clock is taken at a full
+period, because the two clocks have a free phase. Each crossing may take one
+more edge when its first stage settles late.
+
+================================================ ==============================================
+Step                                             Longest time
+================================================ ==============================================
+request rise into ``apb_clk``, acknowledge rise  ``4 T_apb``: an edge to wait for, a late first
+                                                 stage, the second stage and the acknowledge
+acknowledge rise into ``dsp_clk``, request fall  ``4 T_dsp``, in the same way
+request fall into ``apb_clk``, acknowledge fall  ``4 T_apb``
+acknowledge fall into ``dsp_clk``, new word      ``4 T_dsp``
+request rise into ``apb_clk``, mirror loaded     ``4 T_apb``
+read set up on the next edge                     ``T_apb``, and it shows ``round_busy`` 0
+back-to-back polling reaches a setup edge        ``T_apb``
+================================================ ==============================================
+
+The sum is the bound
+
+   ``t_round_busy = 14 T_apb + 8 T_dsp``
+
+after the update edge, and ``14 T_apb + 9 T_dsp`` after a timeout. Five first
+stages settling late account for ``3 T_apb + 2 T_dsp`` of it, so with none of
+them late the bound is ``11 T_apb + 6 T_dsp``. In ``dsp_clk`` cycles, rounded up,
+the bound is:
+
+========== ========== ============================== ==============================
+``T_dsp``  ``T_apb``  Every first stage on time      Five first stages late
+========== ========== ============================== ==============================
+1.0 ns     10 ns      116 ns, 116 cycles             148 ns, 148 cycles
+0.909 ns   10 ns      115.5 ns, 128 cycles           147.3 ns, 163 cycles
+========== ========== ============================== ==============================
+
+After a timeout each figure is one ``dsp_clk`` cycle longer. Releases 1.0 and
+1.1 take one ``apb_clk`` cycle more (``15 T_apb + 8 T_dsp``), because there the
+capture flag holds ``round_busy`` until the edge after the mirror shows the
+round's end.
+
 Collisions
 ----------
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Top bench with the synchroniser model: every run of designs/assens_tx_eco.json
+# Top bench with the synchroniser model: every run of designs/assens_tx_sources.json
 # again, with each synchroniser's first stage taking one more edge at
 # pseudo-random changes of its input, as a flop that settles late does.
 #
@@ -8,6 +8,7 @@
 # adopt exceeds the adopt_cycles limit. With --no-model the sources are built
 # without the model: no adopt then loads on the fourth edge and the check must
 # fail, which shows that it cannot pass without the late captures.
+# SYNC_PERIOD_NS sets the dsp_clk period of the runs (1.0 ns by default).
 
 set -u
 model=1
@@ -15,7 +16,8 @@ if [ "${1:-}" = --no-model ]; then
   model=0
 fi
 work=${CHECK_WORK:-build/checks/sync-miss}
-design_file=${SYNC_DESIGN:-designs/assens_tx_eco.json}
+design_file=${SYNC_DESIGN:-designs/assens_tx_sources.json}
+period_ns=${SYNC_PERIOD_NS:-1.0}
 source "$(dirname "$0")/bench.sh"
 
 fail() {
@@ -38,19 +40,26 @@ write_cell_models "${sources[@]}"
   printf '%s\n' "$work/cells.v" "${sources[@]}"
 } > "$work/files.f"
 
-# Run each plusargs entry with the bench's period argument
-echo "sync: $(printf '%s' "${#runs[@]}") runs, model $([ "$model" = 1 ] && echo on || echo off), logs in $work"
+# Run each plusargs entry with the period argument last
+echo "sync: $(printf '%s' "${#runs[@]}") runs at dsp_clk $period_ns ns, model $([ "$model" = 1 ] && echo on || echo off), logs in $work"
 passed=0
 for index in "${!runs[@]}"; do
   log="$work/run_$index.log"
   read -r -a args <<< "${runs[$index]}"
-  "$simulate" assens_tx_tb "$work/files.f" "$log" "${args[@]}" +period_ns=1.0
+  start=$(date +%s.%N)
+  "$simulate" assens_tx_tb "$work/files.f" "$log" "${args[@]}" +period_ns="$period_ns"
+  wall=$(echo "$start $(date +%s.%N)" | awk '{ printf "%.1f", $2 - $1 }')
+
+  # Report the simulated time and the round closest to its round_busy bound
+  simulated=$(sed -nE 's/^\[([0-9.]+) ns\].*/\1/p' "$log" | tail -n 1)
+  busy=$(sed -nE 's/.*round_busy: [0-9]+ rounds, worst against its bound ([0-9]+ of [0-9]+).*/\1/p' "$log")
   result=$(tail -n 1 "$log")
+  summary="${wall} s, ${simulated:-?} ns simulated, round_busy ${busy:-none}"
   if [ "$result" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
-    echo "sync: ${runs[$index]}: BENCH PASS"
+    echo "sync: ${runs[$index]}: BENCH PASS, $summary"
   else
-    echo "sync: ${runs[$index]}: $result"
+    echo "sync: ${runs[$index]}: $result, $summary"
     grep -m 5 "FAIL" "$log"
   fi
 done

@@ -13,6 +13,8 @@ else
 fi
 work=${CHECK_WORK:-build/checks/xprop-$level-$view}
 bench_dir=${BENCH_DIR:-tb}
+rtl_root=${XPROP_RTL_ROOT:-.}
+period=${DSP_PERIOD_NS:-1.0}
 source "$(dirname "$0")/bench.sh"
 
 fail() {
@@ -21,7 +23,7 @@ fail() {
 }
 
 mkdir -p "$work"
-echo "xprop: $level $view ($design)"
+echo "xprop: $level $view ($design), dsp_clk $period ns"
 
 # List the sources of the view
 if [ "$view" = rtl ]; then
@@ -30,6 +32,7 @@ if [ "$view" = rtl ]; then
   design_file=${XPROP_DESIGN:-designs/$top.json}
   mapfile -t sources < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" \
     "$design_file") || fail "no file list in $design_file"
+  [ "$rtl_root" = . ] || sources=("${sources[@]/#/$rtl_root/}")
   models=("${sources[@]}")
 else
   [ -f "$design" ] || fail "missing $design"
@@ -45,8 +48,8 @@ fi
 # Write models of the cells in use, the RTL's clock gate among them
 write_cell_models "${models[@]}"
 
-# Give the tile bench the chain length for its scan flush
-plusargs=()
+# Pass the period, and the chain length for the tile bench's scan flush
+plusargs=("+period_ns=$period")
 if [ "$level" = tile ]; then
   length=0
   if [ "$view" = netlist ]; then
@@ -65,5 +68,5 @@ if [ "$level" = top ]; then
 else
   summary="$cycles dsp_clk cycles checked on the DAC outputs, $scan_cycles on scan_out after $length shift cycles"
 fi
-bench_verdict "XPROP PASS: $level $view, $summary, ${elapsed} s" \
-  "XPROP FAIL: $level $view, $failures unknown samples, $summary, ${elapsed} s"
+bench_verdict "XPROP PASS: $level $view, dsp_clk $period ns, $summary, ${elapsed} s" \
+  "XPROP FAIL: $level $view, dsp_clk $period ns, checks failed $failures, $summary, ${elapsed} s"

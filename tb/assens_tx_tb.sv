@@ -13,7 +13,6 @@ module assens_tx_tb;
   localparam int TIMEOUT = 8160;
   localparam int UPDATE_LIMIT = 8192;
   localparam int ADOPT_LIMIT = 3;
-  localparam int ROUND_BUSY_BOUND = 100;
   localparam int FULL_RATE_CYCLES = 4379;
   localparam int QUARTER_RATE_CYCLES = 8127;
   localparam int STATUS_SETTLE_EDGES = 10;
@@ -36,6 +35,11 @@ module assens_tx_tb;
   localparam int CMD_BUSY_LATE = CMD_BUSY_EDGES + 2 * SYNC_SLIP;
   localparam int SERVED_LATE = SERVED_EDGE + SYNC_SLIP;
   localparam int EARLY_DONE_LATE = EARLY_DONE_EDGE + SYNC_SLIP;
+
+  // The status handshake crosses three times into apb_clk and twice into
+  // dsp_clk before a STATUS read shows round_busy 0 (Interface, Status).
+  localparam int ROUND_BUSY_APB_CYCLES = 11 + 3 * SYNC_SLIP;
+  localparam int ROUND_BUSY_DSP_CYCLES = 6 + 2 * SYNC_SLIP;
   localparam int KEPT_BEATS = 1024;
   localparam int WINDOW = 4096;
   localparam int BLOCKS = 2048;
@@ -216,6 +220,7 @@ module assens_tx_tb;
   // clocks
 
   real dsp_period;
+  real dsp_half;
   real apb_phase;
   int dsp_edges;
   int apb_edges;
@@ -226,9 +231,17 @@ module assens_tx_tb;
   always @(posedge apb_clk)
     apb_edges <= apb_edges + 1;
 
-  // dsp_clk edges at or before a time
+  // dsp_clk edges at or before a time, the first at dsp_half
   function automatic int dsp_edges_at(real time_ns);
-    return int'($floor(time_ns / dsp_period + 0.5));
+    return int'($floor((time_ns - dsp_half) / dsp_period + 1.0e-6)) + 1;
+  endfunction
+
+  // Bound the dsp_clk cycles from a round's last edge to the setup edge of the first STATUS read that shows
+  // round_busy 0, at the periods of this run. After a timeout the status changes one edge after the round's last edge.
+  function automatic int round_busy_bound(bit timed_out);
+    real bound_ns;
+    bound_ns = ROUND_BUSY_APB_CYCLES * APB_PERIOD + (ROUND_BUSY_DSP_CYCLES + (timed_out ? 1 : 0)) * dsp_period;
+    return int'($ceil(bound_ns / dsp_period - 1.0e-6));
   endfunction
 
   function automatic real apb_edge_time(int edge_number);
@@ -983,6 +996,11 @@ module assens_tx_tb;
   endtask
 
   int round_capture_edge;
+  int round_busy_rounds;
+  int round_busy_worst;
+  int round_busy_worst_bound;
+  int round_busy_margin;
+  int round_busy_untimed;
 
   // Write CTRL, issue CAPTURE and return once err_ready has risen.
   task automatic start_round(input int skip, input int mu, input coef_set_t shadow, input string what);
@@ -1010,8 +1028,10 @@ module assens_tx_tb;
     logic [31:0] data;
     int round_cycles;
     int end_edge;
-    int last_busy_edge;
     int clear_edge;
+    int busy_reads;
+    int latency;
+    int bound;
     coef_set_t set;
     update_cycles = -1;
     while (round_running && dsp_edges < round_r + TIMEOUT + 20)
@@ -1020,14 +1040,14 @@ module assens_tx_tb;
     errors_on = 0;
 
     // Poll back to back to place the fall of round_busy within one access.
-    last_busy_edge = -1;
     clear_edge = -1;
+    busy_reads = 0;
     for (int poll = 0; poll < 600 && clear_edge < 0; poll++) begin
       read_status(status);
-      if (status[ROUND_BUSY] === 1'b1)
-        last_busy_edge = apb_launch_edge;
-      else
+      if (status[ROUND_BUSY] !== 1'b1)
         clear_edge = apb_launch_edge;
+      else
+        busy_reads++;
     end
     if (clear_edge < 0)
       fail($sformatf("%s: round_busy still set 600 reads after err_ready fell", what));
@@ -1052,13 +1072,33 @@ module assens_tx_tb;
     if (expected_cycles >= 0 && round_cycles != expected_cycles)
       fail($sformatf("%s: ROUND_CYCLES %0d, expected %0d for this monitor", what, round_cycles, expected_cycles));
 
-    // check round_busy against the round's last edge
+    // Check round_busy against the round's last edge. The first read showing 0 ended its setup phase after
+    // edge clear_edge and no later than edge clear_edge + 1, so latency is the time from the round's last edge to
+    // that setup edge in dsp_clk cycles, rounded up as the bound is. The figure holds only when a read showing 1
+    // came just before it. A round whose first poll already reads 0 was polled too late to be timed.
     end_edge = round_r + round_cycles;
     if (clear_edge >= 0 && clear_edge <= end_edge)
       fail($sformatf("%s: round_busy read 0 at edge %0d, before the round ended at edge %0d", what, clear_edge, end_edge));
-    if (last_busy_edge > end_edge + ROUND_BUSY_BOUND)
-      fail($sformatf("%s: round_busy still read 1 at edge %0d, %0d edges after the round ended (bound %0d)",
-                     what, last_busy_edge, last_busy_edge - end_edge, ROUND_BUSY_BOUND));
+    if (clear_edge >= 0 && busy_reads == 0) begin
+      note($sformatf("%s: round_busy already 0 at the first poll, %0d dsp_clk cycles after the round's last edge %0d, not timed",
+                     what, clear_edge + 1 - end_edge, end_edge));
+      round_busy_untimed++;
+    end
+    if (clear_edge >= 0 && busy_reads > 0) begin
+      latency = clear_edge + 1 - end_edge;
+      bound = round_busy_bound(!expect_update);
+      note($sformatf("%s: round_busy first read 0 %0d dsp_clk cycles after the round's last edge %0d (bound %0d)",
+                     what, latency, end_edge, bound));
+      if (latency > bound)
+        fail($sformatf("%s: round_busy first read 0 %0d dsp_clk cycles after the round's last edge %0d, over the bound of %0d",
+                       what, latency, end_edge, bound));
+      if (bound - latency < round_busy_margin) begin
+        round_busy_margin = bound - latency;
+        round_busy_worst = latency;
+        round_busy_worst_bound = bound;
+      end
+      round_busy_rounds++;
+    end
     if (expect_update) begin
       if (round_cycles <= last_beat_edge - round_r)
         fail($sformatf("%s: ROUND_CYCLES %0d ends before the last beat (R + %0d)", what, round_cycles, last_beat_edge - round_r));
@@ -1630,6 +1670,7 @@ module assens_tx_tb;
   task automatic run_reset_sweep(input bit adopt_transfer);
     coef_set_t shadow;
     int set_index;
+    int steps;
     real offset;
     sweep_sets[0] = set_wa;
     sweep_sets[1] = set_wb;
@@ -1641,10 +1682,11 @@ module assens_tx_tb;
     shadow = set_wa;
     set_index = 0;
 
-    // one point in every dsp_clk cycle from the setup edge to the end of the handshake
+    // one point in every dsp_clk cycle from the setup edge to the end of the handshake, over 90 ns
+    steps = int'($ceil(90.0 / dsp_period - 1.0e-6));
     for (int kind = 0; kind < 3; kind++) begin
-      for (int step = 0; step < 90; step++) begin
-        offset = -10.0 + real'(step);
+      for (int step = 0; step < steps; step++) begin
+        offset = -10.0 + real'(step) * dsp_period;
         sweep_point(adopt_transfer, kind != 1, kind != 0, offset, step % 2 == 1, shadow, set_index);
       end
     end
@@ -1708,6 +1750,7 @@ module assens_tx_tb;
     int delay;
     int cycles;
     int launch_count;
+    int apb_cycle_edges;
     logic [31:0] data;
     coef_set_t shadow_sets [6];
     coef_set_t old_shadow;
@@ -1724,6 +1767,9 @@ module assens_tx_tb;
     power_on();
     configure_a(set_wa);
     beat_to_update = 25;
+
+    // Keep the window of start delays one apb_clk cycle wide, so that one launch edge falls in it.
+    apb_cycle_edges = int'($ceil(APB_PERIOD / dsp_period - 1.0e-6));
 
     for (int round_index = 0; round_index < 6; round_index++) begin
       old_shadow = shadow_sets[round_index];
@@ -1743,7 +1789,7 @@ module assens_tx_tb;
         launch_count = dsp_edges_at(apb_edge_time(launch_apb_edge));
       end
       delay = launch_count + 3 - target - (round_r + 1 + 5 * (KEPT_BEATS - 1) + beat_to_update);
-      while (delay >= 12) begin
+      while (delay >= 2 + apb_cycle_edges) begin
         launch_apb_edge -= 1;
         launch_count = dsp_edges_at(apb_edge_time(launch_apb_edge));
         delay = launch_count + 3 - target - (round_r + 1 + 5 * (KEPT_BEATS - 1) + beat_to_update);
@@ -2094,7 +2140,8 @@ module assens_tx_tb;
   // main
 
   initial begin
-    int watchdog_ns;
+    int watchdog_cycles;
+    real watchdog_ns;
     failures = 0;
     dac_failures = 0;
     dsp_clk = 0;
@@ -2153,6 +2200,11 @@ module assens_tx_tb;
     lms_ready = 0;
     adopt_worst = 0;
     figure_adopt = 0;
+    round_busy_rounds = 0;
+    round_busy_worst = 0;
+    round_busy_worst_bound = 0;
+    round_busy_margin = 32'h7fffffff;
+    round_busy_untimed = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2162,16 +2214,22 @@ module assens_tx_tb;
     void'($value$plusargs("fail_limit=%d", fail_limit));
     dsp_period = 1.0;
     void'($value$plusargs("period_ns=%f", dsp_period));
+
+    // Round the half period to whole picoseconds in multiples of 5 ps. The
+    // apb_clk edges then lie 2 ps past a multiple of 10 ps and never meet a
+    // dsp_clk edge, and dsp_period is the period that the clock runs at.
+    dsp_half = 0.005 * $floor(dsp_period * 100.0 + 0.5 + 1.0e-6);
+    dsp_period = 2.0 * dsp_half;
     random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
     if (random_state == 0)
       random_state = 1;
     apb_phase = 0.1 * real'(next_random() % 100) + 0.0123;
-    $display("test %s, seed %0d, dsp_clk %0.3f ns, apb_clk 10 ns at phase %0.4f ns, LATENCY %0d",
-             test_name, seed, dsp_period, apb_phase, LATENCY);
+    $display("test %s, seed %0d, dsp_clk %0.3f ns, apb_clk %0.1f ns at phase %0.4f ns, LATENCY %0d",
+             test_name, seed, dsp_period, APB_PERIOD, apb_phase, LATENCY);
 
     fork
       forever begin
-        #(dsp_period / 2.0);
+        #(dsp_half);
         dsp_clk = ~dsp_clk;
       end
       begin
@@ -2216,14 +2274,15 @@ module assens_tx_tb;
       fail($sformatf("assens_pkg gives LATENCY %0d, the specification %0d", assens_pkg::LATENCY, LATENCY));
     check_vectors();
 
-    // watchdog
+    // Scale the watchdog with both clocks, because a run spends its time in rounds and in APB accesses.
     watch_ready = 0;
-    watchdog_ns = (test_name == "reset_cmd" || test_name == "reset_adopt") ? 1000000 : 200000;
+    watchdog_cycles = (test_name == "reset_cmd" || test_name == "reset_adopt") ? 500000 : 100000;
+    watchdog_ns = watchdog_cycles * dsp_period + (watchdog_cycles / 10) * APB_PERIOD;
     fork
       begin
-        #(real'(watchdog_ns));
+        #(watchdog_ns);
         failures++;
-        $display("[%0.1f ns] FAIL %s: watchdog, the run did not end within %0d ns", $realtime, test_name, watchdog_ns);
+        $display("[%0.1f ns] FAIL %s: watchdog, the run did not end within %0.0f ns", $realtime, test_name, watchdog_ns);
         finish_run();
       end
     join_none
@@ -2243,6 +2302,11 @@ module assens_tx_tb;
     endcase
 
     wait_dsp(2);
+    if (round_busy_rounds > 0)
+      note($sformatf("round_busy: %0d rounds, worst against its bound %0d of %0d dsp_clk cycles, %0d rounds not timed",
+                     round_busy_rounds, round_busy_worst, round_busy_worst_bound, round_busy_untimed));
+    else if (round_busy_untimed > 0)
+      note($sformatf("round_busy: no round timed, %0d rounds polled too late", round_busy_untimed));
     note($sformatf("%0d APB accesses, %0d DAC blocks checked, %0d cycles", apb_accesses, checked_blocks, dsp_edges));
     finish_run();
   end

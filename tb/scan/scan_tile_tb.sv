@@ -36,6 +36,7 @@ module scan_tile_tb;
   int expected [CHAINS];
   int failures = 0;
   int cycles;
+  real dsp_period = 1.0;
   logic sent [CHAINS][$];
   logic seen [CHAINS][$];
 
@@ -51,19 +52,20 @@ module scan_tile_tb;
       end
       if (expected[k] > longest) longest = expected[k];
     end
+    void'($value$plusargs("period_ns=%f", dsp_period));
     cycles = longest + 2 * MIN_COMPARED + 28;
-    $display("scan: tile, %0d chains, shifting %0d bits into each", CHAINS, cycles);
+    $display("scan: tile, %0d chains, dsp_clk %0.3f ns, shifting %0d bits into each", CHAINS, dsp_period, cycles);
 
-    // Shift with the clock at 10 ns, inputs driven while it is low
+    // Shift at the dsp_clk period, inputs driven and outputs sampled while it is low
     for (int t = 0; t < cycles; t++) begin
-      #1;
+      #(0.1 * dsp_period);
       for (int k = 0; k < CHAINS; k++) begin
         seen[k].push_back(scan_out[k]);
         sent[k].push_back(pattern_bit(0, k, t));
         scan_in[k] = sent[k][t];
       end
-      #4 dsp_clk = 1;
-      #5 dsp_clk = 0;
+      #(0.4 * dsp_period) dsp_clk = 1;
+      #(0.5 * dsp_period) dsp_clk = 0;
       if (t % 500 == 499) $display("scan: %0d cycles shifted", t + 1);
     end
 

@@ -5,6 +5,7 @@ module scan_top_tb;
 
   localparam int CHAINS = 18;
   localparam int APB_CHAIN = 17;
+  localparam real APB_PERIOD = 10.0;
 
   logic          dsp_clk = 0;
   logic          apb_clk = 0;
@@ -48,49 +49,68 @@ module scan_top_tb;
   int checked = 0;
   int total_cycles = 0;
   int total_bits = 0;
+  real dsp_period = 1.0;
   logic sent [CHAINS][$];
   logic seen [CHAINS][$];
 
-  // Shift every chain on the clocks given and check those that both reach.
-  // A chain that holds a flop of the stopped clock cannot repeat its input.
-  task automatic shift_phase(input int phase, input bit dsp_on, input bit apb_on);
-    int longest;
-    int cycles;
-    string clocks;
-    clocks = dsp_on && apb_on ? "dsp_clk and apb_clk" : dsp_on ? "dsp_clk only" : "apb_clk only";
-    longest = 0;
-    for (int k = 0; k < CHAINS; k++) begin
-      sent[k].delete();
-      seen[k].delete();
-      if (((k == APB_CHAIN) ? apb_on : dsp_on) && expected[k] > longest) longest = expected[k];
-    end
-    cycles = longest + 2 * MIN_COMPARED + 28;
-    $display("scan: phase %0d, %s at 10 ns, %0d cycles", phase, clocks, cycles);
-
-    // Drive inputs and sample outputs with the clocks low
+  // Shift the chains of one clock at its own period, driving the inputs and
+  // sampling the outputs while that clock is low
+  task automatic shift_chains(input int phase, input bit apb, input real period, input int cycles);
     for (int t = 0; t < cycles; t++) begin
-      #1;
+      #(0.1 * period);
       for (int k = 0; k < CHAINS; k++) begin
+        if ((k == APB_CHAIN) != apb) continue;
         seen[k].push_back(scan_out[k]);
         sent[k].push_back(pattern_bit(phase, k, t));
         scan_in[k] = sent[k][t];
       end
-      #4;
-      dsp_clk = dsp_on;
-      apb_clk = apb_on;
-      #5;
-      dsp_clk = 0;
-      apb_clk = 0;
-      if (t % 1000 == 999) $display("scan: %0d cycles shifted", t + 1);
+      #(0.4 * period);
+      if (apb) apb_clk = 1;
+      else dsp_clk = 1;
+      #(0.5 * period);
+      if (apb) apb_clk = 0;
+      else dsp_clk = 0;
+      if (t % 1000 == 999) $display("scan: %s, %0d cycles shifted", apb ? "apb_clk" : "dsp_clk", t + 1);
     end
-    total_cycles += cycles;
+  endtask
+
+  // Shift every chain on the clocks given and check those that both reach.
+  // A chain that holds a flop of the stopped clock cannot repeat its input.
+  task automatic shift_phase(input int phase, input bit dsp_on, input bit apb_on);
+    int dsp_longest;
+    int apb_longest;
+    int dsp_cycles;
+    int apb_cycles;
+    string clocks;
+    clocks = dsp_on && apb_on ? "dsp_clk and apb_clk" : dsp_on ? "dsp_clk only" : "apb_clk only";
+    dsp_longest = 0;
+    apb_longest = 0;
+    for (int k = 0; k < CHAINS; k++) begin
+      sent[k].delete();
+      seen[k].delete();
+      if (k == APB_CHAIN && expected[k] > apb_longest) apb_longest = expected[k];
+      if (k != APB_CHAIN && expected[k] > dsp_longest) dsp_longest = expected[k];
+    end
+    dsp_cycles = dsp_on ? dsp_longest + 2 * MIN_COMPARED + 28 : 0;
+    apb_cycles = apb_on ? apb_longest + 2 * MIN_COMPARED + 28 : 0;
+    $display("scan: phase %0d, %s, %0d dsp_clk cycles at %0.3f ns, %0d apb_clk cycles at %0.1f ns",
+             phase, clocks, dsp_cycles, dsp_period, apb_cycles, APB_PERIOD);
+
+    // Run both clocks side by side
+    fork
+      shift_chains(phase, 0, dsp_period, dsp_cycles);
+      shift_chains(phase, 1, APB_PERIOD, apb_cycles);
+    join
+    total_cycles += dsp_cycles + apb_cycles;
 
     // Compare the chains of the running clocks
     for (int k = 0; k < CHAINS; k++) begin
       bit inverted;
       int delay;
+      int cycles;
       string polarity;
       if (!((k == APB_CHAIN) ? apb_on : dsp_on)) continue;
+      cycles = (k == APB_CHAIN) ? apb_cycles : dsp_cycles;
       delay = find_delay(sent[k], seen[k], inverted);
       polarity = inverted ? "inverted" : "true";
       checked++;
@@ -119,6 +139,7 @@ module scan_top_tb;
         $finish;
       end
     end
+    void'($value$plusargs("period_ns=%f", dsp_period));
     $display("scan: top, %0d chains, chain %0d on apb_clk, the others on dsp_clk", CHAINS, APB_CHAIN);
 
     shift_phase(0, 1, 1);

@@ -33,6 +33,7 @@ module xprop_tile_tb;
   int checked_cycles = 0;
   int scan_cycles = 0;
   int chain_length;
+  real dsp_period = 1.0;
 
   // Count unknown port values and print the first ten
   task automatic unknown(input string port, input string value, input int cycle);
@@ -53,13 +54,14 @@ module xprop_tile_tb;
 
   initial begin
     if (!$value$plusargs("chain_length=%d", chain_length)) chain_length = 0;
+    void'($value$plusargs("period_ns=%f", dsp_period));
+    fork
+      forever #(dsp_period / 2.0) dsp_clk = ~dsp_clk;
+    join_none
 
     // Hold the reset from an unknown state, coefficients unknown at the port
-    $display("xprop: tile reset asserted for %0.1f ns from an unknown state, coef_data unknown throughout", RESET_NS);
-    forever #0.5 dsp_clk = ~dsp_clk;
-  end
-
-  initial begin
+    $display("xprop: dsp_clk %0.3f ns, tile reset asserted for %0.1f ns from an unknown state, coef_data unknown throughout",
+             dsp_period, RESET_NS);
     #(RESET_NS);
     dsp_rst_n = 1;
     coef_load = 0;
@@ -93,6 +95,15 @@ module xprop_tile_tb;
 
     $display("XPROP RESULT cycles=%0d scan_cycles=%0d failures=%0d", checked_cycles, scan_cycles, failures);
     if (failures > 0) $error("unknown values after reset");
+    $finish;
+  end
+
+  // Stop a run that outlasts its cycles ten times over. Wait out the reset
+  // first, so that the bound uses the period and chain length of the plusargs.
+  initial begin
+    #(RESET_NS);
+    #(10.0 * real'(FLUSH_CYCLES + CHECK_CYCLES + chain_length + SCAN_MARGIN) * dsp_period);
+    $error("watchdog: the check did not end");
     $finish;
   end
 

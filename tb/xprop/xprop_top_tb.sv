@@ -5,10 +5,12 @@
 module xprop_top_tb;
 
   localparam real RESET_NS = 80.0;
-  localparam int CHECK_CYCLES = 400;
+  localparam real APB_PERIOD = 10.0;
+  localparam int CHECK_APB_CYCLES = 40;
   localparam int LATENCY = 29;
   localparam int DAC_FLUSH = LATENCY + 10;
   localparam logic [31:0] ID_VALUE = 32'h4153_5458;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;
 
   logic          dsp_clk = 0;
   logic          apb_clk = 0;
@@ -35,8 +37,8 @@ module xprop_top_tb;
 
   assens_tx dut (.*);
 
-  always #0.5 dsp_clk = ~dsp_clk;
-  always #5 apb_clk = ~apb_clk;
+  real dsp_period = 1.0;
+  int check_cycles = 0;
 
   int failures = 0;
   int checked_cycles = 0;
@@ -54,7 +56,7 @@ module xprop_top_tb;
 
   // Check the control ports at every dsp_clk cycle once the resets are released
   always @(negedge dsp_clk) begin
-    if (released && checked_cycles < CHECK_CYCLES) begin
+    if (released && checked_cycles < check_cycles) begin
       if ($isunknown(err_ready)) unknown("err_ready", $sformatf("%h", err_ready), checked_cycles);
       if ($isunknown(apb_pready)) unknown("apb_pready", $sformatf("%h", apb_pready), checked_cycles);
       if ($isunknown(apb_pslverr)) unknown("apb_pslverr", $sformatf("%h", apb_pslverr), checked_cycles);
@@ -98,7 +100,17 @@ module xprop_top_tb;
   initial begin
     logic [31:0] data;
     logic error;
-    $display("xprop: both resets asserted for %0.1f ns from an unknown state", RESET_NS);
+
+    // Take the dsp_clk period before the clocks start. The check window is a
+    // number of apb_clk cycles, so its length in dsp_clk cycles follows the ratio.
+    void'($value$plusargs("period_ns=%f", dsp_period));
+    check_cycles = int'($ceil(real'(CHECK_APB_CYCLES) * APB_PERIOD / dsp_period));
+    fork
+      forever #(dsp_period / 2.0) dsp_clk = ~dsp_clk;
+      forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
+    join_none
+    $display("xprop: dsp_clk %0.3f ns, apb_clk %0.1f ns, both resets asserted for %0.1f ns from an unknown state",
+             dsp_period, APB_PERIOD, RESET_NS);
     #(RESET_NS);
     dsp_rst_n = 1;
     apb_rst_n = 1;
@@ -107,18 +119,24 @@ module xprop_top_tb;
     apb_pwrite = 0;
     err_valid = 0;
     $display("xprop: resets released at %0.1f ns, checking %0d dsp_clk cycles, DAC ports after %0d", $realtime,
-             CHECK_CYCLES, DAC_FLUSH);
+             check_cycles, DAC_FLUSH);
 
     // Start the checks at the next falling edge, clear of the release
-    #0.25;
+    #(dsp_period / 4.0);
     released = 1;
 
-    // Read ID, STATUS and an unmapped address once the synchronisers have settled
+    // Read ID, REVISION, STATUS and an unmapped address once the synchronisers have settled
     repeat (6) @(posedge apb_clk);
     apb_read(12'h000, data, error);
     $display("xprop: ID read %h, error %b", data, error);
     if (data !== ID_VALUE || error !== 1'b0) begin
       $display("xprop: wrong ID read %h with error %b, expected %h", data, error, ID_VALUE);
+      failures++;
+    end
+    apb_read(12'h02C, data, error);
+    $display("xprop: REVISION read %h, error %b", data, error);
+    if (data !== REVISION_VALUE || error !== 1'b0) begin
+      $display("xprop: wrong REVISION read %h with error %b, expected %h", data, error, REVISION_VALUE);
       failures++;
     end
     apb_read(12'h010, data, error);
@@ -130,15 +148,16 @@ module xprop_top_tb;
       failures++;
     end
 
-    wait (checked_cycles == CHECK_CYCLES);
+    wait (checked_cycles == check_cycles);
     $display("XPROP RESULT cycles=%0d dac_cycles=%0d reads=%0d failures=%0d", checked_cycles, checked_dac_cycles,
              reads, failures);
-    if (failures > 0) $error("unknown values after reset");
+    if (failures > 0) $error("unknown or wrong values after reset");
     $finish;
   end
 
+  // Stop a run that outlasts ten check windows
   initial begin
-    #10000;
+    #(RESET_NS + 10.0 * real'(CHECK_APB_CYCLES) * APB_PERIOD);
     $error("watchdog: the check did not end");
     $finish;
   end
