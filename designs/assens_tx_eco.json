@@ -1,31 +1,31 @@
 {
   "top": "assens_tx",
   "files": [
-    "rtl/assens_pkg.sv",
-    "rtl/common/assens_clock_gate.sv",
-    "rtl/common/assens_sync.sv",
-    "rtl/common/assens_sram_256x64.sv",
-    "rtl/common/assens_sram_32x46.sv",
-    "rtl/tile/assens_hilbert.sv",
-    "rtl/tile/assens_mixer.sv",
-    "rtl/tile/assens_notch.sv",
-    "rtl/tile/assens_precomp.sv",
-    "rtl/tile/assens_relay.sv",
-    "rtl/tile/assens_tile.sv",
-    "rtl/top/assens_adopt.sv",
-    "rtl/top/assens_apb_regs.sv",
-    "rtl/top/assens_capture.sv",
-    "rtl/top/assens_coef_store.sv",
-    "rtl/top/assens_command.sv",
-    "rtl/top/assens_control.sv",
-    "rtl/top/assens_error_capture.sv",
-    "rtl/top/assens_lms.sv",
-    "rtl/top/assens_reset_sync.sv",
-    "rtl/top/assens_round.sv",
-    "rtl/top/assens_shadow.sv",
-    "rtl/top/assens_status.sv",
-    "rtl/top/assens_wrap.sv",
-    "rtl/assens_tx.sv"
+    "build/release-1.1/src/rtl/assens_pkg.sv",
+    "build/release-1.1/src/rtl/common/assens_clock_gate.sv",
+    "build/release-1.1/src/rtl/common/assens_sync.sv",
+    "build/release-1.1/src/rtl/common/assens_sram_256x64.sv",
+    "build/release-1.1/src/rtl/common/assens_sram_32x46.sv",
+    "build/release-1.1/src/rtl/tile/assens_hilbert.sv",
+    "build/release-1.1/src/rtl/tile/assens_mixer.sv",
+    "build/release-1.1/src/rtl/tile/assens_notch.sv",
+    "build/release-1.1/src/rtl/tile/assens_precomp.sv",
+    "build/release-1.1/src/rtl/tile/assens_relay.sv",
+    "build/release-1.1/src/rtl/tile/assens_tile.sv",
+    "build/release-1.1/src/rtl/top/assens_adopt.sv",
+    "build/release-1.1/src/rtl/top/assens_apb_regs.sv",
+    "build/release-1.1/src/rtl/top/assens_capture.sv",
+    "build/release-1.1/src/rtl/top/assens_coef_store.sv",
+    "build/release-1.1/src/rtl/top/assens_command.sv",
+    "build/release-1.1/src/rtl/top/assens_control.sv",
+    "build/release-1.1/src/rtl/top/assens_error_capture.sv",
+    "build/release-1.1/src/rtl/top/assens_lms.sv",
+    "build/release-1.1/src/rtl/top/assens_reset_sync.sv",
+    "build/release-1.1/src/rtl/top/assens_round.sv",
+    "build/release-1.1/src/rtl/top/assens_shadow.sv",
+    "build/release-1.1/src/rtl/top/assens_status.sv",
+    "build/release-1.1/src/rtl/top/assens_wrap.sv",
+    "build/release-1.1/src/rtl/assens_tx.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,10 +55,10 @@
   "bench": {
     "top": "assens_tx_tb",
     "files": [
-      "tb/models/fakeram_256x64.sv",
-      "tb/models/fakeram_32x46.sv",
-      "tb/assens_tx_tb_pkg.sv",
-      "tb/assens_tx_tb.sv"
+      "build/release-1.1/src/tb/models/fakeram_256x64.sv",
+      "build/release-1.1/src/tb/models/fakeram_32x46.sv",
+      "build/release-1.1/src/tb/assens_tx_tb_pkg.sv",
+      "build/release-1.1/src/tb/assens_tx_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,53 +1,74 @@
 # Release sources
 
-# rtl/ and tb/ hold revision 1.1. Release 1.0's sources are rebuilt from them
-# by taking back, in reverse order, the bench changes made after release 1.1
-# (eco/bench.patch), the bench change of release 1.1 (eco/tb.patch) and its
-# RTL change (eco/rtl.patch). eco/sources-1.0.sha256 holds the digests of
-# every source file of release 1.0 except the README files, written by
-# sha256sum from rtl/ and tb/ of the release-1.0 commit, and the copy must
-# match it file for file.
+# rtl/ and tb/ hold revision 1.1 as it stands now. Each release's sources are
+# rebuilt from them by taking patches back, and every file of the copy must
+# match the digests of that release's sources, written by sha256sum from rtl/
+# and tb/ of its release commit (README files left out).
+#
+# Release 1.1: rtl/ and tb/ without eco/rtl-since-1.1.patch and
+# eco/tb-since-1.1.patch, the changes made after the release.
+# Release 1.0: release 1.1's copy without eco/tb.patch and eco/rtl.patch, the
+# change of release 1.1.
+RELEASE_1_1_SOURCE ?= build/release-1.1/src
 RELEASE_1_0_SOURCE ?= build/release-1.0/src
-RELEASE_1_0_PATCHES = eco/bench.patch eco/tb.patch eco/rtl.patch
-RELEASE_1_0_DIGESTS = eco/sources-1.0.sha256
-RELEASE_SOURCE_INPUTS = $(sort $(shell find rtl tb -type f)) $(RELEASE_1_0_PATCHES) $(RELEASE_1_0_DIGESTS)
+RELEASE_1_1_PATCHES = eco/tb-since-1.1.patch eco/rtl-since-1.1.patch
+RELEASE_1_0_PATCHES = eco/tb.patch eco/rtl.patch
+RELEASE_1_1_FROM = .
+RELEASE_1_0_FROM = $(RELEASE_1_1_SOURCE)
 
-# Digest of the inputs
-# One digest covers the names and contents of rtl/, tb/, the patches and the
-# digest list, so a file that appears or goes redoes the copy as a changed one
-# does. It stays below the copy, the only part of the build folder that this
-# step owns, instead of in the common stamps.
-$(RELEASE_1_0_SOURCE)/inputs.sha256: $(RELEASE_1_0_PATCHES) $(RELEASE_1_0_DIGESTS) stamp-always
-	@mkdir -p $(@D)
-	@set -o pipefail; digest=$$(sha256sum $(RELEASE_SOURCE_INPUTS) | sha256sum | cut -d' ' -f1) || exit 1; \
-	[ -f $@ ] && [ "$$(cat $@)" = "$$digest" ] || echo "$$digest" > $@
+# Copy the sources of one release and check them
+# The digest below the copy covers the names and contents of every input, so
+# a file that appears or goes redoes the copy as a changed one does. The copy
+# also keeps a digest of its RTL alone, rewritten only when it changes, so
+# that a change of the bench does not redo a synthesis.
+define release_source
+RELEASE_$(1)_INPUTS = $$(RELEASE_$(1)_PATCHES) eco/sources-$(2).sha256
 
-# Copy rtl/ and tb/, take the patches back and check every file
-$(RELEASE_1_0_SOURCE)/checked: $(RELEASE_1_0_SOURCE)/inputs.sha256
-	@echo "release 1.0 sources in $(RELEASE_1_0_SOURCE)"
-	@rm -rf $@ $(RELEASE_1_0_SOURCE)/rtl $(RELEASE_1_0_SOURCE)/tb
-	@cp -R rtl tb $(RELEASE_1_0_SOURCE)/
-	@for file in $(RELEASE_1_0_PATCHES); do \
-		[ -s $$file ] || { echo "release 1.0: $$file is empty, nothing to take back"; continue; }; \
-		echo "release 1.0: take back $$file"; \
-		patch -d $(RELEASE_1_0_SOURCE) -p1 --reverse --batch --fuzz=0 --no-backup-if-mismatch < $$file \
-			|| { echo "release 1.0: $$file does not come out, $(RELEASE_1_0_SOURCE) is left incomplete"; exit 1; }; \
+$$(RELEASE_$(1)_SOURCE)/inputs.sha256: $$(RELEASE_$(1)_INPUTS) $(3) stamp-always
+	@mkdir -p $$(@D)
+	@set -o pipefail; digest=$$$$( { (cd $$(RELEASE_$(1)_FROM) && find rtl tb -type f | sort | xargs sha256sum); \
+		sha256sum $$(RELEASE_$(1)_INPUTS); } | sha256sum | cut -d' ' -f1) || exit 1; \
+	[ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$digest" ] || echo "$$$$digest" > $$@
+
+$$(RELEASE_$(1)_SOURCE)/checked: $$(RELEASE_$(1)_SOURCE)/inputs.sha256
+	@echo "release $(2) sources in $$(RELEASE_$(1)_SOURCE)"
+	@rm -rf $$@ $$(RELEASE_$(1)_SOURCE)/rtl $$(RELEASE_$(1)_SOURCE)/tb
+	@cp -R $$(RELEASE_$(1)_FROM)/rtl $$(RELEASE_$(1)_FROM)/tb $$(RELEASE_$(1)_SOURCE)/
+	@for file in $$(RELEASE_$(1)_PATCHES); do \
+		[ -s $$$$file ] || { echo "release $(2): $$$$file is empty, nothing to take back"; continue; }; \
+		echo "release $(2): take back $$$$file"; \
+		patch -d $$(RELEASE_$(1)_SOURCE) -p1 --reverse --batch --fuzz=0 --no-backup-if-mismatch < $$$$file \
+			|| { echo "release $(2): $$$$file does not come out, $$(RELEASE_$(1)_SOURCE) is left incomplete"; exit 1; }; \
 	done
-	@cd $(RELEASE_1_0_SOURCE) && sha256sum --check --quiet --strict $(CURDIR)/$(RELEASE_1_0_DIGESTS) \
-		|| { echo "release 1.0: sources differ from $(RELEASE_1_0_DIGESTS)"; exit 1; }
-	@cd $(RELEASE_1_0_SOURCE) && diff <(find rtl tb -type f -not -name '*.rst' | sort) \
-		<(awk '{print $$2}' $(CURDIR)/$(RELEASE_1_0_DIGESTS) | sort) \
-		|| { echo "release 1.0: the file list differs from $(RELEASE_1_0_DIGESTS)"; exit 1; }
-	@echo "release 1.0: $$(wc -l < $(RELEASE_1_0_DIGESTS)) files match $(RELEASE_1_0_DIGESTS)"
-	@set -o pipefail; digest=$$(cd $(RELEASE_1_0_SOURCE) && find rtl -type f -not -name '*.rst' | sort | xargs sha256sum \
+	@cd $$(RELEASE_$(1)_SOURCE) && sha256sum --check --quiet --strict $$(CURDIR)/eco/sources-$(2).sha256 \
+		|| { echo "release $(2): sources differ from eco/sources-$(2).sha256"; exit 1; }
+	@cd $$(RELEASE_$(1)_SOURCE) && diff <(find rtl tb -type f -not -name '*.rst' | sort) \
+		<(awk '{print $$$$2}' $$(CURDIR)/eco/sources-$(2).sha256 | sort) \
+		|| { echo "release $(2): the file list differs from eco/sources-$(2).sha256"; exit 1; }
+	@echo "release $(2): $$$$(wc -l < eco/sources-$(2).sha256) files match eco/sources-$(2).sha256"
+	@set -o pipefail; digest=$$$$(cd $$(RELEASE_$(1)_SOURCE) && find rtl -type f | sort | xargs sha256sum \
 		| sha256sum | cut -d' ' -f1) || exit 1; \
-	[ -f $(RELEASE_1_0_SOURCE)/rtl.sha256 ] && [ "$$(cat $(RELEASE_1_0_SOURCE)/rtl.sha256)" = "$$digest" ] \
-		|| echo "$$digest" > $(RELEASE_1_0_SOURCE)/rtl.sha256
-	@touch $@
+	[ -f $$(RELEASE_$(1)_SOURCE)/rtl.sha256 ] && [ "$$$$(cat $$(RELEASE_$(1)_SOURCE)/rtl.sha256)" = "$$$$digest" ] \
+		|| echo "$$$$digest" > $$(RELEASE_$(1)_SOURCE)/rtl.sha256
+	@touch $$@
 
-# Digest of the RTL alone, so that a change of the bench does not redo the
-# synthesis of release 1.0
-$(RELEASE_1_0_SOURCE)/rtl.sha256: $(RELEASE_1_0_SOURCE)/checked ;
+$$(RELEASE_$(1)_SOURCE)/rtl.sha256: $$(RELEASE_$(1)_SOURCE)/checked ;
+endef
 
-.PHONY: release-1.0-source
+$(eval $(call release_source,1_1,1.1))
+$(eval $(call release_source,1_0,1.0,$(RELEASE_1_1_SOURCE)/checked))
+
+.PHONY: release-1.0-source release-1.1-source release-sources since-1.1-patches
+release-1.1-source: $(RELEASE_1_1_SOURCE)/checked
 release-1.0-source: $(RELEASE_1_0_SOURCE)/checked
+release-sources: release-1.1-source release-1.0-source
+
+# Write the patches since release 1.1 from the history. At commit ffa55af
+# rtl/ and tb/ held release 1.1's sources exactly. It needs a clone with that
+# commit and is rerun by hand after a change of rtl/ or tb/, which otherwise
+# makes release-1.1-source fail.
+since-1.1-patches:
+	git diff --no-color --no-ext-diff ffa55af -- $(filter-out %.rst,$(shell find rtl -type f)) > eco/rtl-since-1.1.patch
+	git diff --no-color --no-ext-diff ffa55af -- $(filter-out %.rst,$(shell find tb -type f)) > eco/tb-since-1.1.patch
+	@echo "eco/rtl-since-1.1.patch: $$(grep -c '^+++ ' eco/rtl-since-1.1.patch) files," \
+		"eco/tb-since-1.1.patch: $$(grep -c '^+++ ' eco/tb-since-1.1.patch) files"

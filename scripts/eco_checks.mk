@@ -59,6 +59,7 @@ TIMING_TOP_SYNTH = $(ECO_CHECK_SYNTH)
 CHECK_BUILD = $(ECO_CHECK_BUILD)/checks
 CHECK_TOP_NETLIST = $(ECO_CHECK_TOP)/assens_tx.v
 HANDOFF = $(ECO_HANDOFF)
+CHECK_BENCH_DIR = build/release-1.1/src/tb
 
 include scripts/checks_timing.mk
 include scripts/handoff.mk
@@ -74,9 +75,9 @@ check-layout-final:
 	@set -o pipefail; CHECK_LEVEL=top CHECK_DEF=$(TOP_FINAL)/assens_tx.def TILE_LEF=$(TILE_FINAL)/assens_tile.lef \
 		openroad -exit -no_splash -threads 4 flow/check/check_layout.tcl 2>&1 | tee $(CHECK_BUILD)/layout-top.log
 
-# Check the unknown state after reset, the top's RTL of revision 1.1
+# Check the unknown state after reset, the top's RTL of release 1.1
 check-xprop-eco:
-	$(call timing_require,$(ECO_CHECK_DESIGN) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST),xprop)
+	$(call timing_require,$(ECO_CHECK_DESIGN) build/release-1.1/src/checked $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST),xprop)
 	@status=0; \
 	CHECK_WORK=$(CHECK_BUILD)/xprop-top-rtl XPROP_DESIGN=$(ECO_CHECK_DESIGN) scripts/xprop_check.sh top rtl || status=1; \
 	CHECK_WORK=$(CHECK_BUILD)/xprop-tile-rtl scripts/xprop_check.sh tile rtl || status=1; \
