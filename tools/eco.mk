@@ -1,4 +1,4 @@
-# Release 1.1 rules: synthesis of revision 1.1, the ECO on the released top
+# Release 1.1 rules: synthesis of its sources, the ECO on the released top
 # and its views
 
 ECO_BUILD ?= build/eco
@@ -8,8 +8,11 @@ ECO_SYNTH = $(ECO_BUILD)/assens_tx/synth.v
 ECO_START = $(TOP_BUILD)/15_finish.odb
 ECO_SCRIPTS = flow/eco/patch.tcl $(TOP_SCRIPTS)
 
-# Synthesize revision 1.1 in rtl/ with the released script and constraints
-$(ECO_SYNTH): $(call content,$(SYNTH_FILES_assens_tx) constraints/assens_tx.func.sdc $(SYNTH_SCRIPT))
+# Synthesize release 1.1's rebuilt sources with the released script and
+# constraints
+$(ECO_SYNTH): SYNTH_RTL = $(RELEASE_1_1_SOURCE)/rtl
+$(ECO_SYNTH): $(RELEASE_1_1_SOURCE)/checked $(call content,$(RELEASE_1_1_SOURCE)/rtl.sha256 \
+		constraints/assens_tx.func.sdc $(SYNTH_SCRIPT))
 	$(synth_recipe)
 
 # Cones of the registers that the change alters, from both netlists
