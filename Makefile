@@ -211,10 +211,12 @@ tile-picture: $(FIGURES)/assens_tile_placed.png
 top-picture: $(FIGURES)/assens_tx_placed.png
 
 # Full sign-off of both levels and the project's own checks, for release
-# 1.0 and then for release 1.1, whose top is the ECO on 1.0's routed top.
-# The 1.0 databases must keep the digests of the release-1.0 run.
+# 1.0 and then for release 1.1, whose top is the ECO on 1.0's routed top, and
+# the source checks of rtl/ and tb/. The final DEFs of both releases must keep
+# the digests of their release runs.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS = check-scan-tile check-scan-top check-xprop check-sync check-flat-timing check-views \
+OWN_CHECKS = check-scan-tile check-scan-top check-xprop check-sync check-status-bound-bad check-revision-mutants \
+	check-xprop-sources check-flat-timing check-views \
 	check-clock check-cells check-timing-bad check-utilization check-layout-top check-block-views check-handoff
 
 .PHONY: signoff views check-release-1.0 check-release-1.1
@@ -244,12 +246,15 @@ signoff: views eco-final eco-views
 		( $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff-$$name.log 2>&1; \
 			echo $$? > $(SIGNOFF_LOGS)/signoff-$$name.status ) & \
 	done; \
+	( $(SIGNOFF) run signoff/assens_tx_sources.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+		--out build/signoff/assens_tx_sources > $(SIGNOFF_LOGS)/signoff-assens_tx_sources.log 2>&1; \
+		echo $$? > $(SIGNOFF_LOGS)/signoff-assens_tx_sources.status ) & \
 	( checks=0; for check in $(OWN_CHECKS) eco-checks; do \
 		echo "make $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; checks=1; }; \
 	done > $(SIGNOFF_LOGS)/own-checks.log 2>&1; echo $$checks > $(SIGNOFF_LOGS)/own-checks.status ) & \
 	wait; \
-	for name in signoff-assens_tx signoff-assens_tx_eco own-checks; do \
+	for name in signoff-assens_tx signoff-assens_tx_eco signoff-assens_tx_sources own-checks; do \
 		echo "== $$name, log in $(SIGNOFF_LOGS)/$$name.log"; cat $(SIGNOFF_LOGS)/$$name.log; \
 		[ "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 ] || { echo "signoff: $$name failed"; status=1; }; \
 	done; \
