@@ -13,8 +13,11 @@ carry its power grid, and its supply pins are on M9.
 
 The figures below are those of release 1.1. They come from the full sign-off
 of the tile and of the ECO'd top and from the project's checks in ``make
-signoff`` at commit 46c2a78, the run of release 1.1 (``runs/eco-1.1.rst``),
-and each names its run. Release 1.0's figures are in ``runs/release-1.0.rst``.
+signoff`` at commit caded2f (``runs/sources-1.1.rst``), and each names its
+run. That run gave the figures of release 1.1's own run at 46c2a78
+(``runs/eco-1.1.rst``) except the power, which is 0.06 mW lower because the
+tile's workload run is 20 ns shorter with the present testbench. Release 1.0's
+figures are in ``runs/release-1.0.rst``.
 
 Releases
 --------
@@ -159,16 +162,16 @@ last column is the latest late edge.
      - 288.1
 
 All columns but the sixth come from the clock check of ``make eco-checks`` on
-the 1.1 layout at 46c2a78, which times the block flat from the layout's own
+the 1.1 layout at caded2f, which times the block flat from the layout's own
 parasitics, one corner a session. The sixth is the mean that the ECO
-sign-off at 46c2a78 measured over the top's own registers, with the tiles
+sign-off at caded2f measured over the top's own registers, with the tiles
 timed on their models. The limits are 590 ps from the block pin to any
 register and 100 ps of skew, and the spread is 28.9 ps at SS. The tile clock
 pins are reached between 155.8 and 162.8 ps at SS. The SRAM clock pins are clocked ahead of the
 registers, to give their inputs hold time, and are not in the table.
 
 ``apb_clk`` enters at the top of the west edge and has a small tree of its
-own. The ECO sign-off at 46c2a78 gives its mean arrival as 233.6, 167.1 and
+own. The ECO sign-off at caded2f gives its mean arrival as 233.6, 167.1 and
 128.8 ps at SS, TT and FF. It is asynchronous to ``dsp_clk``.
 
 Port budgets
@@ -204,7 +207,7 @@ The clock uncertainty is 30 ps for setup and 8 ps for hold on ``dsp_clk`` in
 ``func`` mode, and 300 ps and 8 ps otherwise. ``scan_en`` is held at 0 in
 ``func`` mode and at 1 in ``shift`` mode.
 
-The ECO sign-off at 46c2a78 met every budget, with a setup slack of
+The ECO sign-off at caded2f met every budget, with a setup slack of
 +61.2 ps at SS and a hold slack of +8.4 ps at FF over the whole block. The
 registers on the port paths lie within 15.1 ps of the mean at SS (the limit
 is 50 ps).
@@ -240,31 +243,31 @@ source, so your grid must connect to all 30 straps of each net.
 ============ ======================= ======================= ===============================
 Level        VDD                     VSS                     Run
 ============ ======================= ======================= ===============================
-Top          0.72% (5.06 mV)         0.66% (4.60 mV)         ECO sign-off at 46c2a78
-Tile         0.37% (2.60 mV)         0.37% (2.58 mV)         tile sign-off at 46c2a78
+Top          0.72% (5.06 mV)         0.66% (4.60 mV)         ECO sign-off at caded2f
+Tile         0.37% (2.60 mV)         0.37% (2.58 mV)         tile sign-off at caded2f
 ============ ======================= ======================= ===============================
 
 The drops of the two levels add, so the block drops at most 1.09% on VDD.
 
 The power below is taken as sign-off takes it: at TT, in ``func`` mode, with
-the activity of the testbench's workload test (19,115 ns at 1.0 GHz) on the
+the activity of the testbench's workload test (19,095 ns at 1.0 GHz) on the
 final netlists and extracted parasitics. The activity comes from a
 simulation without cell delays, so glitch power is not counted.
 
 =============================== ============ ==========================================
 Part                            Power (mW)   Basis
 =============================== ============ ==========================================
-One tile                        9.78         tile sign-off at 46c2a78
-Eight tiles                     78.27        eight times the tile's own figure
+One tile                        9.78         tile sign-off at caded2f
+Eight tiles                     78.21        eight times the tile's own figure
 Top cells                       14.01        clock tree 2.69, registers 5.32, logic 6.00
 SRAMs, their Liberty views      31.03        estimate
 SRAMs, assumed power            23.50        assumption, see below
-Block                           146.81       ECO sign-off at 46c2a78, estimate
+Block                           146.75       ECO sign-off at caded2f, estimate
 =============================== ============ ==========================================
 
 The tile's 9.78 mW contains 1.40 mW of clock tree, 5.21 mW of registers and
 3.17 mW of logic. The two SRAM rows are derived from the ECO sign-off's
-figures. Release 1.0's top cells take 13.98 mW, and its block 146.78 mW.
+figures. Release 1.0's top cells take 13.98 mW, and its block 146.72 mW.
 
 The SRAMs' 54.53 mW is the part of the block's power that you can replace
 with your own figures. It is the power of their Liberty views (31.03 mW, or
@@ -302,7 +305,7 @@ Chain    Registers                        Clock    Length  Output
 
 The scan registers have only an inverted output, so a chain of odd length
 returns the complement of the bits shifted in. The scan check of ``make
-eco-checks`` shifted through all 18 chains of the 1.1 netlists at 46c2a78 and
+eco-checks`` shifted through all 18 chains of the 1.1 netlists at caded2f and
 passed. The ECO added no register, so the chains are 1.0's. The clock
 gates open while ``scan_en`` is 1, so every register shifts.
 
@@ -329,7 +332,7 @@ them, so that they measure the built tree. ``scripts/timing/block_timing.tcl``
 and ``scripts/timing/clock_arrival.tcl`` are worked examples, and
 ``make check-flat-timing`` runs both views at SS and FF in both modes.
 
-On the 1.1 layout at 46c2a78 the two views agree within 3.1 ps on every port
+On the 1.1 layout at caded2f the two views agree within 3.1 ps on every port
 of the block and every tile pin (the limit is 10 ps). The models hide paths
 inside the tiles, so the flat view is worse inside them (setup +24.5 ps flat
 against +51.7 ps on the models at SS, hold +7.1 against +8.3 ps at FF). The
@@ -358,7 +361,7 @@ Not checked
 * Dynamic drop was not analysed. The static drop assumes ideal sources on
   all M9 straps.
 * Current density is not checked, because the technology LEF of the ASAP7
-  kit has no current-density rules. In the ECO sign-off at 46c2a78 the
+  kit has no current-density rules. In the ECO sign-off at caded2f the
   current that enters the grid through one M9 pin shape is at most 10.3 mA on
   VDD and 11.4 mA on VSS, and 7.0 mA on average over the 30 shapes of each
   net (``runs/signoff/assens_tx_eco.pin_currents.txt``). It follows from the

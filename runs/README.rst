@@ -245,6 +245,26 @@ The record of each run is in the file named in the last column.
      - 0
      - tile 2,039.5, tops 3,529.3 and 3,581.8
      - ``eco-1.1.rst``
+   * - top bench, the ``round_busy`` bound and ``+period_ns`` 0.909 and 1.0, with
+       and without the synchroniser model
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench-period.rst``
+   * - all, revision 1.1 in ``rtl/`` and ``tb/``: ``make signoff`` at caded2f from a
+       clean checkout, each release on its own rebuilt sources
+     - sign-off, hand-off
+     - tile +33.7, 1.0 top +61.2, 1.1 top +61.2
+     - 0
+     - tile +5.3, tops +8.4
+     - n/a
+     - 0
+     - tile 2,039.5, tops 3,529.3 and 3,581.8
+     - ``sources-1.1.rst``
    * - both, layout pictures and the congestion map
      - pictures
      - n/a

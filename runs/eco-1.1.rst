@@ -15,6 +15,13 @@ The RTL and testbench changes are patches that ``make`` applies to a copy
 of ``rtl/`` and ``tb/`` in ``build/eco/src`` (``eco/eco.mk``), so that the
 1.0 sources, constraints and layout scripts stay as released.
 
+After the release both patches were applied to ``rtl/`` and ``tb/``, which now
+hold revision 1.1 and later changes. The release's sources are rebuilt in
+``build/release-1.1/src`` by ``make release-1.1-source``, which takes back
+``eco/rtl-since-1.1.patch`` and ``eco/tb-since-1.1.patch`` and checks every file
+against ``eco/sources-1.1.sha256``, the digests of the sources of this record
+(``runs/sources-1.1.rst``).
+
 ======================== ==================================================================
 Patch                    Change
 ======================== ==================================================================

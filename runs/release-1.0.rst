@@ -8,6 +8,11 @@ and views, ran the full sign-off of each level, every own check and the
 hand-off folder, in 123 min 45 s of wall time (19:13 to 21:17 on this
 machine):
 
+Since revision 1.1 went into ``rtl/`` and ``tb/``, the sources of release 1.0
+are rebuilt in ``build/release-1.0/src`` by ``make release-1.0-source``, from
+release 1.1's rebuilt copy without ``eco/tb.patch`` and ``eco/rtl.patch``, and
+every file is checked against ``eco/sources-1.0.sha256`` (``runs/sources-1.1.rst``).
+
 ================================== =============================
 Phase                              Wall time
 ================================== =============================
