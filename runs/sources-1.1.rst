@@ -152,8 +152,8 @@ checks on ``rtl/`` and ``tb/`` in the same run:
    MUTANTS PASS: 16 mutants, 16 killed (5 first on a REVISION access), 0 survived, 0 errors, clean sources on 10 runs, 43 s
    XPROP PASS: top rtl, dsp_clk 1.0 ns, 400 dsp_clk cycles checked on err_ready and the APB outputs, 361 on the DAC ports, 4 reads, 0 s
 
-``.ci/run`` passed from a clean clone of caded2f with no HOME set, in
-563 s.
+``.ci/run`` passed from clean clones of caded2f (563 s) and of 7fc1364, the
+commit that records this run (544 s), each with no HOME set.
 
 Not checked
 -----------
