@@ -458,7 +458,7 @@ index 987ed7e..6f9e3bd 100644
 +
  endmodule
 diff --git a/tb/xprop/xprop_top_tb.sv b/tb/xprop/xprop_top_tb.sv
-index 3411f4f..308269c 100644
+index 3411f4f..4491c2e 100644
 --- a/tb/xprop/xprop_top_tb.sv
 +++ b/tb/xprop/xprop_top_tb.sv
 @@ -5,10 +5,12 @@
@@ -495,7 +495,22 @@ index 3411f4f..308269c 100644
        if ($isunknown(err_ready)) unknown("err_ready", $sformatf("%h", err_ready), checked_cycles);
        if ($isunknown(apb_pready)) unknown("apb_pready", $sformatf("%h", apb_pready), checked_cycles);
        if ($isunknown(apb_pslverr)) unknown("apb_pslverr", $sformatf("%h", apb_pslverr), checked_cycles);
-@@ -98,7 +100,17 @@ module xprop_top_tb;
+@@ -95,10 +97,32 @@ module xprop_top_tb;
+     reads++;
+   endtask
+ 
++  // Read a constant register and require its value with no error
++  task automatic expect_read(input logic [11:0] address, input string name, input logic [31:0] expected);
++    logic [31:0] data;
++    logic error;
++    apb_read(address, data, error);
++    $display("xprop: %s read %h, error %b", name, data, error);
++    if (data !== expected || error !== 1'b0) begin
++      $display("xprop: wrong %s read %h with error %b, expected %h", name, data, error, expected);
++      failures++;
++    end
++  endtask
++
    initial begin
      logic [31:0] data;
      logic error;
@@ -514,7 +529,7 @@ index 3411f4f..308269c 100644
      #(RESET_NS);
      dsp_rst_n = 1;
      apb_rst_n = 1;
-@@ -107,13 +119,13 @@ module xprop_top_tb;
+@@ -107,20 +131,16 @@ module xprop_top_tb;
      apb_pwrite = 0;
      err_valid = 0;
      $display("xprop: resets released at %0.1f ns, checking %0d dsp_clk cycles, DAC ports after %0d", $realtime,
@@ -529,22 +544,18 @@ index 3411f4f..308269c 100644
 -    // Read ID, STATUS and an unmapped address once the synchronisers have settled
 +    // Read ID, REVISION, STATUS and an unmapped address once the synchronisers have settled
      repeat (6) @(posedge apb_clk);
-     apb_read(12'h000, data, error);
-     $display("xprop: ID read %h, error %b", data, error);
-@@ -121,6 +133,12 @@ module xprop_top_tb;
-       $display("xprop: wrong ID read %h with error %b, expected %h", data, error, ID_VALUE);
-       failures++;
-     end
-+    apb_read(12'h02C, data, error);
-+    $display("xprop: REVISION read %h, error %b", data, error);
-+    if (data !== REVISION_VALUE || error !== 1'b0) begin
-+      $display("xprop: wrong REVISION read %h with error %b, expected %h", data, error, REVISION_VALUE);
-+      failures++;
-+    end
+-    apb_read(12'h000, data, error);
+-    $display("xprop: ID read %h, error %b", data, error);
+-    if (data !== ID_VALUE || error !== 1'b0) begin
+-      $display("xprop: wrong ID read %h with error %b, expected %h", data, error, ID_VALUE);
+-      failures++;
+-    end
++    expect_read(12'h000, "ID", ID_VALUE);
++    expect_read(12'h02C, "REVISION", REVISION_VALUE);
      apb_read(12'h010, data, error);
      $display("xprop: STATUS read %h, error %b", data, error);
      apb_read(12'hFFC, data, error);
-@@ -130,15 +148,16 @@ module xprop_top_tb;
+@@ -130,15 +150,16 @@ module xprop_top_tb;
        failures++;
      end
  

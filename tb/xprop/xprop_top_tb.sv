@@ -97,6 +97,18 @@ module xprop_top_tb;
     reads++;
   endtask
 
+  // Read a constant register and require its value with no error
+  task automatic expect_read(input logic [11:0] address, input string name, input logic [31:0] expected);
+    logic [31:0] data;
+    logic error;
+    apb_read(address, data, error);
+    $display("xprop: %s read %h, error %b", name, data, error);
+    if (data !== expected || error !== 1'b0) begin
+      $display("xprop: wrong %s read %h with error %b, expected %h", name, data, error, expected);
+      failures++;
+    end
+  endtask
+
   initial begin
     logic [31:0] data;
     logic error;
@@ -127,18 +139,8 @@ module xprop_top_tb;
 
     // Read ID, REVISION, STATUS and an unmapped address once the synchronisers have settled
     repeat (6) @(posedge apb_clk);
-    apb_read(12'h000, data, error);
-    $display("xprop: ID read %h, error %b", data, error);
-    if (data !== ID_VALUE || error !== 1'b0) begin
-      $display("xprop: wrong ID read %h with error %b, expected %h", data, error, ID_VALUE);
-      failures++;
-    end
-    apb_read(12'h02C, data, error);
-    $display("xprop: REVISION read %h, error %b", data, error);
-    if (data !== REVISION_VALUE || error !== 1'b0) begin
-      $display("xprop: wrong REVISION read %h with error %b, expected %h", data, error, REVISION_VALUE);
-      failures++;
-    end
+    expect_read(12'h000, "ID", ID_VALUE);
+    expect_read(12'h02C, "REVISION", REVISION_VALUE);
     apb_read(12'h010, data, error);
     $display("xprop: STATUS read %h, error %b", data, error);
     apb_read(12'hFFC, data, error);
