@@ -153,7 +153,9 @@ checks on ``rtl/`` and ``tb/`` in the same run:
    XPROP PASS: top rtl, dsp_clk 1.0 ns, 400 dsp_clk cycles checked on err_ready and the APB outputs, 361 on the DAC ports, 4 reads, 0 s
 
 ``.ci/run`` passed from clean clones of caded2f (563 s) and of 7fc1364, the
-commit that records this run (544 s), each with no HOME set.
+commit that records this run (544 s), each with no HOME set, and of 861d322,
+which moves the four-state bench's two constant reads into one task, with an
+empty HOME folder (531 s).
 
 Not checked
 -----------
