@@ -66,15 +66,27 @@ if {$level eq "assens_tx"} {
 read_slang -top $level {*}$sources
 
 # Read constraints
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+if {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne ""} {
+    set constraints $env(SYNTH_SDC)
+} else {
+    set constraints constraints/$level.func.sdc
+}
+puts "synth: constraints $constraints"
+read_sdc -read_dir /opt/signoff $constraints
 
 # Take port budgets from the registers
 # The budgets count from the mean clock at the registers, so the estimated
 # tree depth must not be added to them.
 set_clock_latency 0 [all_clocks]
 
-puts "synth: synthesizing"
-synthesize
+# Effort of the build: medium unless SYNTH_EFFORT names another
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+    set effort $env(SYNTH_EFFORT)
+} else {
+    set effort medium
+}
+puts "synth: synthesizing at effort $effort"
+synthesize -effort $effort
 
 # Write netlist and reports
 write_netlist $output/synth.v
