@@ -87,3 +87,44 @@ In functional mode ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out``
 take 500 ps. In shift mode ``dsp_clk`` runs at 10 ns, ``scan_en`` is held at 1,
 and the scan ports take 3 ns. The other ports keep their functional budgets in
 shift mode. Every input keeps the -15 ps minimum in both modes.
+
+At 0.909 ns
+-----------
+
+Release 1.2 runs ``dsp_clk`` at 0.909 ns (1.1 GHz). The paths outside the
+tile are wires and registers of the top, whose delays in ps do not change
+with the period, so every maximum input delay keeps its value and the tile
+gives up the whole 91 ps inside. An output keeps its value where the top's
+side is long, and gives the tile back part of the cycle where the top's side
+is short. The constraints are ``constraints/assens_tile_1100.func.sdc``.
+
+=================================== ======== ======== ============ =================================================
+Port                                Max (ps) Min (ps) Left in tile Reason
+=================================== ======== ======== ============ =================================================
+``stream_upper``, ``stream_lower``  300      -15      554          top path unchanged
+``cfg_cos``, ``cfg_sin``            600      -15      254          450 um across the row, unchanged
+``coef_data``                       600      -15      254          450 um across the row, unchanged
+``coef_load``                       450      -15      404          strobe from mid-row, unchanged
+``dsp_rst_n``                       650      -15      204          reset across the row, unchanged
+``ctx_in``                          300      -15      554          the neighbour's ``ctx_out`` register
+``ctx_out``                         659      0        220          the hop still fits one cycle
+``dac_i``, ``dac_q``                609      0        270          the DAC register lies in the south channel
+``cap_data``                        540      0        339          about 400 um to the capture register
+``scan_en``, ``scan_in``            450      -15      404          the top's 400 ps budget plus its path
+``scan_out``                        450      0        429          the top's 400 ps budget plus its path
+=================================== ======== ======== ============ =================================================
+
+The hop keeps its shape. The tile drives ``ctx_out`` by 250 ps after its mean
+clock (909 - 659), and its neighbour expects ``ctx_in`` by 300 ps, which adds
+the 15 ps of tile-pin skew and the 30 ps derate term as before.
+
+The DAC register sits under the tile's south edge, so its path from the tile
+pin is under 100 ps and 609 ps leaves more than 500. The capture register
+lies up to about 400 um away, which costs about 470 ps with setup, skew and
+the derate term, below the 540 ps that the tile leaves the top.
+
+The scan ports carry no function in functional mode, and the top gives them
+400 ps at its ports in place of 500. At 500 ps the path from the top's
+``scan_in`` port into the tile missed setup by 3.3 ps at the first global
+route. The tile's scan budgets add the top's path of about 50 ps to its pins.
+Shift mode keeps 3 ns on the scan ports at 10 ns.

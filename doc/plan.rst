@@ -451,6 +451,82 @@ inputs and the top never needs to pad an abutted pin (Design review, case 3).
 maximum budget carries the strobe from the synchroniser at mid-row to the
 clock gate.
 
+The 1.1 GHz grade
+-----------------
+
+Release 1.2 is a new implementation of the same RTL with ``dsp_clk`` at
+0.909 ns in functional mode, pin compatible with release 1.0. Every other
+target stays as above and is measured at 0.909 ns. The uncertainties (30 ps
+setup, 8 ps hold), the 5% derates, ``apb_clk`` at 10 ns and scan shift at
+10 ns do not change. The outlines, pins and macro places are release 1.0's:
+the tile 38.88 x 77.76 um and the block 320.544 x 127.44 um.
+
+At 1.0 ns the worst paths had 33.7 ps (tile, a coefficient register of
+fanout 12 into a precompensator product), 61.2 ps (top, the LMS accumulator
+carry) and 24.5 ps (flat) to spare, so 91 ps less would have failed all three
+by 23 to 67 ps. Release 1.0's netlists were synthesized for 1.0 ns at medium
+effort. Each level is now synthesized for 0.909 ns at high effort, from
+``LVT`` and ``RVT`` cells, and the layout's repair may add ``SLVT`` cells
+within the 28% cap. The tile then met 0.909 ns at global route with 8.75 ps
+to spare and 9.2% ``SLVT`` cells, where synthesis for 0.909 ns at medium
+effort left 2.1 ps and synthesis with ``SLVT`` cells 7.4 ps at 18.8%.
+
+The port budgets stay in ns at the block's pins. Inside the tile they are
+derived again in Tile port budgets, At 0.909 ns. The crossing bounds of
+one ``dsp_clk`` period become 909 ps. A bound covers the wire from a
+register or port in one domain to the first stage of a synchroniser in the
+other, which is under 300 ps anywhere in the block.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only changes. The changes that this
+design is most likely to need, and the cells that each takes, set the mix:
+
+=================================== ==============================================================
+Change                              Cells
+=================================== ==============================================================
+A new or changed read-only field    one AO22 (a 2:1 multiplexer with one inverter) into the read
+                                    mux for each bit that changes, and two to four NAND or NOR
+                                    gates to decode the address
+A status or control bit             one flop, two or three NAND, NOR or inverters, one AOI or OAI
+A data-path bit                     one flop, one XOR for a sum or a sign, one AOI or OAI for a
+                                    carry or a saturation term
+=================================== ==============================================================
+
+A cluster serves any one of these. It holds two inverters, a buffer, two
+NAND2, two NOR2, an AOI22, an OAI22, an XOR2, an AO22, two flops and a tie
+cell, 14 cells in all (1.76 um2). ASAP7 has no 2:1 multiplexer cell, so the
+AO22 with one of the inverters serves as one. The flops are ``DFFHQNx1``
+without scan.
+
+Clusters stand on a regular grid across each core, so that any net lies
+within half a grid cell of one. ``flow/common/spares.tcl`` finds the core,
+rows, macros and fixed cells by query, moves a point that falls on a macro or
+its 2 um halo to the nearest free row in its grid cell, and drops it where
+there is none. The tile takes 2 x 4 clusters, one in each 18.7 x 18.9 um cell,
+so a rewired net is at most about 20 um long. The top lays 12 x 4 points over
+its core. The 24 on the tiles and 6 on the SRAMs drop, which leaves 18
+clusters, 12 in the band above the tiles and 6 beside the SRAM groups and the
+control logic.
+
+================ ======== ===== ========== ==================
+Level            Clusters Cells Area (um2) Share of the core
+================ ======== ===== ========== ==================
+Tile             8        112   14.1       0.49%
+Top              18       252   31.8       0.19% (less tiles)
+================ ======== ===== ========== ==================
+
+The spares are placed after global placement, so the start utilization
+counts only the function. Their inputs are tied low and their outputs left
+open. The gates and tie cells are marked dont-touch, so that repair neither
+removes nor buffers them. The flops are left free, and repair may change
+their threshold flavor but keeps them. An ECO clears the mark on the cells and tie
+net that it uses. The spares are not on the scan chains, since the chains
+take scan flops alone. They have no reader, so equivalence sees no logic in
+them, and with constant inputs they add only leakage to the power figures.
+Every size figure gives their count and area apart from the function's.
+
 Risks
 -----
 

@@ -18,5 +18,12 @@ fill_rows
 stage_banner "scan chains"
 scan_trace_chains scan_in scan_out 2
 
+# List the spare cells
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+  source [file join [file dirname [info script]] .. common spares.tcl]
+  file mkdir $build_dir/reports
+  report_spare_cells $build_dir/reports/spares.txt
+}
+
 # Write the final views and extract
 write_final_views $build_dir/15_finish.odb $final_dir assens_tile

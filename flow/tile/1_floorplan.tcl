@@ -20,19 +20,26 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Size the core for 58% of the synthesized area, twice as tall as wide
+# Size the core for 58% of the synthesized area, twice as tall as wide,
+# unless TILE_DIE gives the die's width and height, as a later grade that
+# keeps the first outline does
 set utilization 0.58
 set margin_x 0.432
 set margin_y 1.08
 set core_target [expr {$cell_area / $utilization}]
-set die_width [expr {$die_step_x * ceil((sqrt($core_target / 2.0) + 2 * $margin_x) / $die_step_x)}]
-while 1 {
-  set die_height [expr {$die_step_y * round(2.0 * $die_width / $die_step_y)}]
+if {[info exists ::env(TILE_DIE)] && $::env(TILE_DIE) ne ""} {
+  lassign $::env(TILE_DIE) die_width die_height
   set core_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y)}]
-  if {$core_area >= $core_target} {
-    break
+} else {
+  set die_width [expr {$die_step_x * ceil((sqrt($core_target / 2.0) + 2 * $margin_x) / $die_step_x)}]
+  while 1 {
+    set die_height [expr {$die_step_y * round(2.0 * $die_width / $die_step_y)}]
+    set core_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y)}]
+    if {$core_area >= $core_target} {
+      break
+    }
+    set die_width [expr {$die_width + $die_step_x}]
   }
-  set die_width [expr {$die_width + $die_step_x}]
 }
 puts [format "floorplan: cells %.1f um2, core %.1f um2 (%.1f%%), die %.3f x %.3f um" \
   $cell_area $core_area [expr {100.0 * $cell_area / $core_area}] $die_width $die_height]

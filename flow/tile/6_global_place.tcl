@@ -15,4 +15,11 @@ set_global_routing_layer_adjustment M2-M5 0.25
 stage_banner "global placement"
 global_placement -timing_driven -routability_driven -density 0.70
 
+# Place spare cells where the grade asks for them
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+  stage_banner "spare cells"
+  source [file join [file dirname [info script]] spares.tcl]
+  connect_supplies
+}
+
 write_db $build_dir/6_global_place.odb

@@ -23,6 +23,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+write_path_reports 20 $report_dir/groute_before_setup.rpt $report_dir/groute_before_hold.rpt
 
 # Repair what the routes changed and route the touched nets again. Slew
 # and load were repaired with a margin after the tree, and a repair_design

@@ -42,4 +42,11 @@ if {$members == 0} {
 stage_banner "global placement"
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Place spare cells where the grade asks for them
+if {[setting_from_env SPARE_CELLS 0]} {
+  stage_banner "spare cells"
+  source [file join [file dirname [info script]] spares.tcl]
+  connect_supplies
+}
+
 write_db $build_dir/6_global_place.odb
