@@ -39,14 +39,17 @@ $(EQCHECK_TILE_NETLIST): $(call content,$(EQCHECK_TILE_LAST_STAGE)) ;
 # the layout's only makes the search slower.
 EQCHECK_SYNTH_DIR = $(EQCHECK_DIR)/synth
 EQCHECK_SYNTH_SOURCES = rtl/assens_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv)
+EQCHECK_SYNTH_SDC ?= constraints/assens_tile.func.sdc
+EQCHECK_SYNTH_EFFORT ?=
 
-$(EQCHECK_SYNTH_DIR)/synth.v: $(call content,$(EQCHECK_SYNTH_SOURCES) constraints/assens_tile.func.sdc tools/synth.tcl \
+$(EQCHECK_SYNTH_DIR)/synth.v: $(call content,$(EQCHECK_SYNTH_SOURCES) $(EQCHECK_SYNTH_SDC) tools/synth.tcl \
 		tools/eqcheck_synth.tcl) | $(TILE_NETLIST)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(EQCHECK_SYNTH_SOURCES) > $(@D)/files.txt
 	@echo "eqcheck hints: synthesis of assens_tile, log in $(@D)/synth.log"
 	@rm -rf $(@D)/stages
-	@SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) $(EQCHECK_REF_TOOL) tools/eqcheck_synth.tcl assens_tile $(@D)/files.txt $(@D) $(SYNTH_VT) \
+	@SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) SYNTH_SDC=$(EQCHECK_SYNTH_SDC) SYNTH_EFFORT=$(EQCHECK_SYNTH_EFFORT) \
+		$(EQCHECK_REF_TOOL) tools/eqcheck_synth.tcl assens_tile $(@D)/files.txt $(@D) $(SYNTH_VT) \
 		> $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@cmp -s $@ $(TILE_NETLIST) && echo "eqcheck hints: netlist matches $(TILE_NETLIST)" \
 		|| echo "eqcheck hints: netlist differs from $(TILE_NETLIST), so the hints may guide less"
