@@ -289,3 +289,102 @@ proc tune_taps {block taps branches target wire_delay tolerance reach rounds} {
   }
   estimate_parasitics -placement
 }
+
+# Return the top's own flops' lag behind the tiles' flops at the loaded
+# corner: the difference of the mean clock arrivals, midway between early
+# and late, as report_block_windows takes them
+proc tile_clock_offset {tables} {
+  set windows [block_flop_windows $tables]
+  set means {}
+  foreach group {own tiles} {
+    set middles [lmap {name window} [dict get $windows $group] {expr {([lindex $window 0] + [lindex $window 1]) / 2.0}}]
+    lappend means [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+  }
+  return [expr {[lindex $means 0] - [lindex $means 1]}]
+}
+
+# Put a buffer of the given master before every tile clock pin, just north
+# of the pin, and return the new instances
+proc delay_tile_clocks {block master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::tile_master} {
+      continue
+    }
+    set iterm [$inst findITerm dsp_clk]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set name "tile_clock_delay_[llength $buffers]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block "${name}_net"]
+    $new_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $new_net
+    [signal_iterm $buffer input] connect $net
+    [signal_iterm $buffer output] connect $new_net
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}] \
+      [expr {[$box yMax] + round(0.3 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
+# Take the buffers of delay_tile_clocks out again
+proc undo_tile_clock_delay {buffers} {
+  foreach buffer $buffers {
+    set in_net [[signal_iterm $buffer input] getNet]
+    set out_net [[signal_iterm $buffer output] getNet]
+    set pins [$out_net getITerms]
+    foreach iterm $pins {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+  }
+}
+
+# Write the offset at one corner with no buffer and with each candidate
+# tried before every tile clock pin, one line each
+proc probe_tile_clocks {block tables candidates file_name} {
+  set stream [open $file_name w]
+  puts $stream "none [tile_clock_offset $tables]"
+  foreach master_name $candidates {
+    set buffers [delay_tile_clocks $block $master_name]
+    puts $stream "$master_name [tile_clock_offset $tables]"
+    undo_tile_clock_delay $buffers
+  }
+  close $stream
+}
+
+# Pick the candidate whose larger offset of the two corners is the
+# smallest, from the probes at SS and FF, if it beats no buffer by at least
+# a picosecond and no buffer misses the tolerance. Returns the master or "".
+proc pick_tile_clock_delay {slow_file fast_file tolerance} {
+  set offsets [dict create]
+  foreach corner {SS FF} file_name [list $slow_file $fast_file] {
+    set stream [open $file_name]
+    foreach line [split [string trim [read $stream]] \n] {
+      dict lappend offsets [lindex $line 0] [lindex $line 1]
+    }
+    close $stream
+  }
+  set best ""
+  dict for {master pair} $offsets {
+    lassign $pair slow fast
+    set score [expr {max(abs($slow), abs($fast))}]
+    puts [format "tile clock offset with %-22s %+6.1f ps at SS, %+6.1f at FF" $master $slow $fast]
+    if {$master eq "none"} {
+      set best_score [expr {$score <= $tolerance ? -1.0 : $score - 1.0}]
+    } elseif {$score < $best_score} {
+      set best_score $score
+      set best $master
+    }
+  }
+  return $best
+}

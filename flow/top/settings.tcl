@@ -131,6 +131,13 @@ set ram_clock_lead 60.0
 set ram_clock_buffer BUFx6f_ASAP7_75t_R
 set ram_tap_reach 120.0
 set insertion_limit [setting_from_env INSERTION_LIMIT 590.0]
+
+# Tile clock balance on the routed top, where the grade asks for it
+set tile_clock_candidates {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+}
+set tile_clock_tolerance 4.0
 set skew_limit [setting_from_env SKEW_LIMIT 100.0]
 
 # Timing repair
