@@ -17,11 +17,14 @@ TIMING_CORNERS ?= SS FF
 VIEW_CORNERS ?= SS TT FF
 
 TIMING_SCRIPTS = scripts/timing
-TIMING_TILE_SDC = constraints/assens_tile.func.sdc
+TIMING_TILE_SDC ?= constraints/assens_tile.func.sdc
 TIMING_TILE_INPUTS = $(TIMING_TILE_DIR)/assens_tile.v $(TIMING_TILE_DIR)/assens_tile.spef
 TIMING_TILE_LIBS = $(foreach corner,$(VIEW_CORNERS),$(TIMING_TILE_LIB_DIR)/assens_tile_$(corner).lib)
 TIMING_TOP_INPUTS = $(TIMING_TOP_DIR)/assens_tx.v $(TIMING_TOP_DIR)/assens_tx.spef
-TIMING_BLOCK_SDC = $(foreach mode,$(TIMING_MODES),constraints/assens_tx.$(mode).sdc)
+TIMING_BLOCK_SDC ?= $(foreach mode,$(TIMING_MODES),constraints/assens_tx.$(mode).sdc)
+
+# Pick one mode's file from the block constraints
+timing_block_mode_sdc = $(filter %.$(1).sdc,$(TIMING_BLOCK_SDC))
 
 TIMING_COMMON = $(TIMING_SCRIPTS)/common.tcl $(wildcard flow/common/*.tcl)
 
@@ -34,7 +37,7 @@ TIMING_VIEW_MODEL_RUNS = $(foreach corner,$(VIEW_CORNERS),$(TIMING_BUILD)/tile_m
 TIMING_VIEW_RUNS = $(TIMING_VIEW_LAYOUT_RUNS) $(TIMING_VIEW_MODEL_RUNS)
 TIMING_LAYOUT_RUNS = $(TIMING_BUILD)/layout/tile.tsv $(TIMING_BUILD)/layout/top.tsv
 TIMING_ARRIVAL_RUNS = $(foreach corner,$(VIEW_CORNERS),$(TIMING_BUILD)/clock_$(corner)/arrival.tsv)
-TIMING_ARRIVAL_SDC = constraints/assens_tx.func.sdc
+TIMING_ARRIVAL_SDC ?= constraints/assens_tx.func.sdc
 
 export TIMING_BUILD TIMING_MODES TIMING_CORNERS VIEW_CORNERS
 
@@ -49,7 +52,7 @@ $(TIMING_FLAT_RUNS): $(TIMING_BUILD)/flat_%/summary.tsv: \
 		$(call content,$(TIMING_TOP_INPUTS) $(TIMING_TILE_INPUTS) $(TIMING_BLOCK_SDC) $(TIMING_SCRIPTS)/block_timing.tcl $(TIMING_COMMON))
 	@mkdir -p $(@D)
 	@echo "flat timing $*, log in $(@D)/log.txt"
-	@TIMING_CORNER=$(lastword $(subst _, ,$*)) BLOCK_VIEW=flat BLOCK_SDC=constraints/assens_tx.$(firstword $(subst _, ,$*)).sdc \
+	@TIMING_CORNER=$(lastword $(subst _, ,$*)) BLOCK_VIEW=flat BLOCK_SDC=$(call timing_block_mode_sdc,$(firstword $(subst _, ,$*))) \
 		TOP_NETLIST=$(TIMING_TOP_DIR)/assens_tx.v TOP_SPEF=$(TIMING_TOP_DIR)/assens_tx.spef \
 		TILE_NETLIST=$(TIMING_TILE_DIR)/assens_tile.v TILE_SPEF=$(TIMING_TILE_DIR)/assens_tile.spef TIMING_OUT=$(@D) \
 		$(TIMING_STA) $(TIMING_SCRIPTS)/block_timing.tcl > $(@D)/log.txt 2>&1 || { grep -v '^Warning' $(@D)/log.txt | tail -n 20; exit 1; }
@@ -59,7 +62,7 @@ $(TIMING_MODEL_RUNS): $(TIMING_BUILD)/model_%/summary.tsv: \
 		$(call content,$(TIMING_TOP_INPUTS) $(TIMING_TILE_LIBS) $(TIMING_BLOCK_SDC) $(TIMING_SCRIPTS)/block_timing.tcl $(TIMING_COMMON))
 	@mkdir -p $(@D)
 	@echo "timing on the tile models $*, log in $(@D)/log.txt"
-	@TIMING_CORNER=$(lastword $(subst _, ,$*)) BLOCK_VIEW=model BLOCK_SDC=constraints/assens_tx.$(firstword $(subst _, ,$*)).sdc \
+	@TIMING_CORNER=$(lastword $(subst _, ,$*)) BLOCK_VIEW=model BLOCK_SDC=$(call timing_block_mode_sdc,$(firstword $(subst _, ,$*))) \
 		TOP_NETLIST=$(TIMING_TOP_DIR)/assens_tx.v TOP_SPEF=$(TIMING_TOP_DIR)/assens_tx.spef \
 		TILE_LIB=$(TIMING_TILE_LIB_DIR)/assens_tile_$(lastword $(subst _, ,$*)).lib TIMING_OUT=$(@D) \
 		$(TIMING_STA) $(TIMING_SCRIPTS)/block_timing.tcl > $(@D)/log.txt 2>&1 || { grep -v '^Warning' $(@D)/log.txt | tail -n 20; exit 1; }

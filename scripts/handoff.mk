@@ -7,6 +7,13 @@ HANDOFF_TILE = $(HANDOFF)/assens_tile
 HANDOFF_TOP = $(HANDOFF)/assens_tx
 HANDOFF_SCRIPT = scripts/timing/handoff_sdc.tcl
 
+# Each mode's constraints, and the notes that go with the views
+HANDOFF_SDC_tile_func ?= constraints/assens_tile.func.sdc
+HANDOFF_SDC_tile_shift ?= constraints/assens_tile.shift.sdc
+HANDOFF_SDC_top_func ?= constraints/assens_tx.func.sdc
+HANDOFF_SDC_top_shift ?= constraints/assens_tx.shift.sdc
+HANDOFF_NOTES ?=
+
 # Constraints, resolved at each mode and corner
 # The committed constraints take the port budgets' clock edge from the
 # sign-off installation's mean-arrival procedures. A flat session of the
@@ -16,20 +23,21 @@ HANDOFF_TOP_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 HANDOFF_INNER_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/assens_tx.$(mode).inner.sdc)
 
 $(HANDOFF_TILE_SDC): $(HANDOFF_TILE)/assens_tile.%.sdc: \
-		$(call content,$(TIMING_TILE_INPUTS) constraints/assens_tile.func.sdc constraints/assens_tile.shift.sdc $(HANDOFF_SCRIPT) $(TIMING_COMMON))
+		$(call content,$(TIMING_TILE_INPUTS) $(HANDOFF_SDC_tile_func) $(HANDOFF_SDC_tile_shift) $(HANDOFF_SCRIPT) $(TIMING_COMMON))
 	@mkdir -p $(@D) $(TIMING_BUILD)/handoff_tile_$*
 	@echo "tile constraints $*, log in $(TIMING_BUILD)/handoff_tile_$*/log.txt"
-	@HANDOFF_LEVEL=tile TIMING_CORNER=$(lastword $(subst ., ,$*)) MODE_SDC=constraints/assens_tile.$(firstword $(subst ., ,$*)).sdc \
+	@HANDOFF_LEVEL=tile TIMING_CORNER=$(lastword $(subst ., ,$*)) MODE_SDC=$(HANDOFF_SDC_tile_$(firstword $(subst ., ,$*))) \
 		TILE_NETLIST=$(TIMING_TILE_DIR)/assens_tile.v TILE_SPEF=$(TIMING_TILE_DIR)/assens_tile.spef SDC_OUT=$@ \
 		$(TIMING_STA) $(HANDOFF_SCRIPT) > $(TIMING_BUILD)/handoff_tile_$*/log.txt 2>&1 \
 		|| { grep -v '^Warning' $(TIMING_BUILD)/handoff_tile_$*/log.txt | tail -n 20; rm -f $@; exit 1; }
 
 # The functional sessions of the block also write its port slacks
 $(HANDOFF_TOP_SDC): $(HANDOFF_TOP)/assens_tx.%.sdc: \
-		$(call content,$(TIMING_TOP_INPUTS) $(TIMING_TILE_INPUTS) $(TIMING_BLOCK_SDC) $(HANDOFF_SCRIPT) $(TIMING_COMMON))
+		$(call content,$(TIMING_TOP_INPUTS) $(TIMING_TILE_INPUTS) $(HANDOFF_SDC_top_func) $(HANDOFF_SDC_top_shift) $(HANDOFF_SCRIPT) \
+		$(TIMING_COMMON))
 	@mkdir -p $(@D) $(TIMING_BUILD)/handoff_top_$*
 	@echo "block constraints $*, log in $(TIMING_BUILD)/handoff_top_$*/log.txt"
-	@HANDOFF_LEVEL=top TIMING_CORNER=$(lastword $(subst ., ,$*)) MODE_SDC=constraints/assens_tx.$(firstword $(subst ., ,$*)).sdc \
+	@HANDOFF_LEVEL=top TIMING_CORNER=$(lastword $(subst ., ,$*)) MODE_SDC=$(HANDOFF_SDC_top_$(firstword $(subst ., ,$*))) \
 		TOP_NETLIST=$(TIMING_TOP_DIR)/assens_tx.v TOP_SPEF=$(TIMING_TOP_DIR)/assens_tx.spef \
 		TILE_NETLIST=$(TIMING_TILE_DIR)/assens_tile.v TILE_SPEF=$(TIMING_TILE_DIR)/assens_tile.spef SDC_OUT=$@ \
 		INNER_SDC_OUT=$(TIMING_BUILD)/handoff_top_$*/inner.sdc PORTS_OUT=$(TIMING_BUILD)/handoff_top_$*/ports.tsv \
@@ -56,7 +64,14 @@ $(HANDOFF_TOP_VIEWS): $(HANDOFF_TOP)/%: $(TOP_FINAL)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-HANDOFF_FILES = $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_SDC) $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP_SDC) $(HANDOFF_INNER_SDC)
+HANDOFF_FILES = $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_SDC) $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP_SDC) $(HANDOFF_INNER_SDC) \
+	$(if $(HANDOFF_NOTES),$(HANDOFF)/$(notdir $(HANDOFF_NOTES)))
+
+ifneq ($(HANDOFF_NOTES),)
+$(HANDOFF)/$(notdir $(HANDOFF_NOTES)): $(HANDOFF_NOTES)
+	@mkdir -p $(@D)
+	cp $< $@
+endif
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)

@@ -29,7 +29,9 @@ set chains_per_tile 2
 set tile_master assens_tile
 set tiles_expected 8
 set top_scan_chains {16 dsp_clk 17 apb_clk}
-set async_ports {dsp_rst_n apb_rst_n}
+# The tile takes dsp_rst_n from the top's reset synchroniser, timed as a
+# synchronous input, so only the top has asynchronous ports
+set async_ports [dict get {tile {} top {dsp_rst_n apb_rst_n}} $level]
 set design [dict get {tile assens_tile top assens_tx} $level]
 set limits_file [file join $project_root signoff $design.limits.toml]
 
@@ -40,7 +42,7 @@ proc report {name passed detail} {
   if {!$passed} {
     incr ::failures
   }
-  puts [format "%-4s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  puts [format "%-4s %-4s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $::level $name $detail]
 }
 
 # Run a check body, counting an error in it as a failure of the check
@@ -92,10 +94,13 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Sort instances
+# Spare cells (named spare_*) stay among the cells for the placement checks
+# and are listed apart for the utilization and scan checks.
 set tiles {}
 set rams {}
 set cells {}
 set taps {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq $tile_master} {
@@ -106,11 +111,14 @@ foreach inst [$block getInsts] {
     lappend taps $inst
   } elseif {![$master isFiller]} {
     lappend cells $inst
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+    }
   }
 }
 set macros [concat $tiles $rams]
-puts [format "design %s: die %.3f x %.3f um, %d cells, %d taps, %d SRAMs, %d tiles" [$block getName] \
-  [um [$die dx]] [um [$die dy]] [llength $cells] [llength $taps] [llength $rams] [llength $tiles]]
+puts [format "design %s: die %.3f x %.3f um, %d cells (%d of them spare), %d taps, %d SRAMs, %d tiles" [$block getName] \
+  [um [$die dx]] [um [$die dy]] [llength $cells] [llength $spares] [llength $taps] [llength $rams] [llength $tiles]]
 
 proc area_of {insts} {
   set area 0.0
@@ -123,7 +131,8 @@ proc area_of {insts} {
 
 # Check utilization
 check utilization {
-  set cell_area [area_of $cells]
+  set spare_area [area_of $spares]
+  set cell_area [expr {[area_of $cells] - $spare_area}]
   set core_area [expr {[um [expr {[$core xMax] - [$core xMin]}]] * [um [expr {[$core yMax] - [$core yMin]}]]}]
   if {$level eq "tile"} {
     set value [expr {100.0 * $cell_area / $core_area}]
@@ -136,6 +145,9 @@ check utilization {
     set plain [expr {100.0 * ($cell_area + $ram_area + $tile_area) / $core_area}]
     set detail [format "own cells %.1f + SRAMs %.1f um2 over core %.1f less tiles %.1f um2 (plain figure %.1f%%)" \
       $cell_area $ram_area $core_area $tile_area $plain]
+  }
+  if {[llength $spares] > 0} {
+    append detail [format ", %d spare cells of %.1f um2 apart" [llength $spares] $spare_area]
   }
   set low [expr {$utilization_target - $utilization_below}]
   set high [expr {$utilization_target + $utilization_above}]
@@ -745,8 +757,14 @@ proc follow_chain {port_name} {
 # Follow the scan chains
 check scan_chains {
   set all_flops {}
+  set spare_flops {}
   foreach inst $cells {
-    if {[is_flop $inst]} {
+    if {![is_flop $inst]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      lappend spare_flops $inst
+    } else {
       lappend all_flops $inst
     }
   }
@@ -816,6 +834,13 @@ check scan_chains {
   }
   if {[llength $all_flops] == 0} {
     lappend wrong "no flops"
+  }
+  if {[llength $spare_flops] > 0} {
+    set chained [llength [lmap flop $spare_flops {expr {[dict exists $on_chain $flop] ? 1 : [continue]}}]]
+    lappend text "[llength $spare_flops] spare flops left out"
+    if {$chained > 0} {
+      lappend wrong "$chained spare flops on a chain"
+    }
   }
   report scan_chains [expr {[llength $wrong] == 0}] "[join $text {; }]; wrong: [lrange $wrong 0 3]"
 }

@@ -25,4 +25,4 @@ read_sdc [input_file BLOCK_SDC]
 set_propagated_clock [all_clocks]
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set count [write_port_slacks $out_dir/ports.tsv $clock_ports]
-progress "wrote $count port slacks to $out_dir/ports.tsv"
+progress "wrote $count port slacks of the block view at $corner to $out_dir/ports.tsv"

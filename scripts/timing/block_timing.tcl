@@ -80,7 +80,7 @@ foreach side {max min} check {setup hold} {
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   dict set summary ${check}_wns [timed $worst]
   dict set summary ${check}_tns [timed $total]
-  progress [format "%s %s at %s: WNS %s ps, TNS %s ps" $view $check $corner [timed $worst] [timed $total]]
+  progress [format "%s %s of the block at %s: WNS %s ps, TNS %s ps" $view $check $corner [timed $worst] [timed $total]]
 }
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/hold.rpt
@@ -147,7 +147,8 @@ foreach hop {0 1 2 3 4 5 6 7 8} {
   set hold [worst_path_slack min $pins]
   report_checks -path_delay min -through $pins -format full_clock_expanded -digits 1 >> $hop_report
   lappend hops [list $label [llength $pins] $strangers $setup $hold]
-  progress [format "%-8s %d pins, %s not driven from the west tile, setup %s ps, hold %s ps" $label [llength $pins] $strangers $setup $hold]
+  progress [format "%-8s of the block at %s: %d pins, %s not driven from the west tile, setup %s ps, hold %s ps" \
+    $label $corner [llength $pins] $strangers $setup $hold]
 }
 write_table $out_dir/hops.tsv {hop pins strangers setup hold} $hops
 
@@ -263,7 +264,7 @@ if {$view eq "flat"} {
       lappend rows [spread_row own_$clock_name $own -]
     }
     dict for {which extreme} $extremes {
-      progress [format "clock %s %s flop %s at %.1f ps" $clock_name $which [lindex $extreme 1] [lindex $extreme 0]]
+      progress [format "clock %s %s flop of the block at %s: %s at %.1f ps" $clock_name $which $corner [lindex $extreme 1] [lindex $extreme 0]]
     }
     if {$clock_name ne "dsp_clk"} {
       continue
@@ -294,11 +295,12 @@ if {$view eq "flat"} {
   dict for {clock_name pins} $untimed {
     dict set summary ${clock_name}_untimed_flops [llength $pins]
     if {[llength $pins] > 0} {
-      progress "clock $clock_name reaches no rising edge at [llength $pins] flops, such as [lindex $pins 0]"
+      progress "clock $clock_name reaches no rising edge at [llength $pins] flops of the block at $corner, such as [lindex $pins 0]"
     }
   }
   foreach row $rows {
-    progress [format "clock %-20s flops %6d  mean %7.1f  first %7.1f  last %7.1f  skew %6.1f  (%s) ps" {*}$row]
+    progress [format "clock %-20s at %s flops %6d  mean %7.1f  first %7.1f  last %7.1f  skew %6.1f  (%s) ps" \
+      [lindex $row 0] $corner {*}[lrange $row 1 end]]
   }
 }
 

@@ -41,20 +41,20 @@ judge_tile "tile alone at $corner" [dict get $alone tile]
 # Judge each copy and the whole block, timed flat
 set summary [read_figures $build_dir/flat_${mode}_$corner/summary.tsv {dsp_clk_untimed_flops}]
 if {[dict get $summary dsp_clk_untimed_flops] > 0} {
-  lappend failures "[dict get $summary dsp_clk_untimed_flops] flops get no dsp_clk edge in $mode mode"
+  lappend failures "[dict get $summary dsp_clk_untimed_flops] block flops get no dsp_clk edge in $mode mode at $corner"
 }
 set flat [tree_rows $build_dir/flat_${mode}_$corner/clock.tsv]
 set entries {}
 dict for {tree row} $flat {
   if {[string match gen_tile* $tree]} {
-    judge_tile $tree $row
+    judge_tile "$tree at $corner" $row
     lappend entries [lindex $row 5]
   }
 }
 if {[llength $entries] != 8} {
   stop "found [llength $entries] tile copies in the flat clock table, expected 8"
 }
-puts [format "tile clock pins reached from %.1f to %.1f ps, a spread of %.1f ps" \
+puts [format "block to tile clock pins at %s from %.1f to %.1f ps, a spread of %.1f ps" $corner \
   [tcl::mathfunc::min {*}$entries] [tcl::mathfunc::max {*}$entries] \
   [expr {[tcl::mathfunc::max {*}$entries] - [tcl::mathfunc::min {*}$entries]}]]
 
@@ -62,18 +62,19 @@ lassign [dict get $flat block_dsp_clk] flops mean first last skew latest
 if {![string is double -strict $latest]} {
   stop "no latest edge in the block_dsp_clk row"
 }
-puts [format "block dsp_clk pin to %d flops: mean %.1f, midpoints %.1f to %.1f, latest late edge %.1f, skew %.1f ps" \
-  $flops $mean $first $last $latest $skew]
+puts [format "block dsp_clk pin to %d flops at %s: mean %.1f, midpoints %.1f to %.1f, latest late edge %.1f, skew %.1f ps" \
+  $flops $corner $mean $first $last $latest $skew]
 if {$latest > $block_limit} {
-  lappend failures [format "block insertion %.1f ps over %.0f" $latest $block_limit]
+  lappend failures [format "block insertion at %s %.1f ps over %.0f" $corner $latest $block_limit]
 }
 if {$skew > $block_skew_limit} {
-  lappend failures [format "block skew %.1f ps over %.0f" $skew $block_skew_limit]
+  lappend failures [format "block skew at %s %.1f ps over %.0f" $corner $skew $block_skew_limit]
 }
 lassign [dict get $flat own_dsp_clk] flops mean first last skew
-puts [format "top's own %d dsp_clk flops: mean %.1f, midpoints %.1f to %.1f, skew %.1f ps" $flops $mean $first $last $skew]
+puts [format "top's own %d dsp_clk flops at %s: mean %.1f, midpoints %.1f to %.1f, skew %.1f ps" $flops $corner $mean $first $last $skew]
 lassign [dict get $flat block_apb_clk] flops mean first last skew latest
-puts [format "block apb_clk pin to %d flops: mean %.1f, latest late edge %.1f, skew %.1f ps (not judged)" $flops $mean $latest $skew]
+puts [format "block apb_clk pin to %d flops at %s: mean %.1f, latest late edge %.1f, skew %.1f ps (not judged)" \
+  $flops $corner $mean $latest $skew]
 
 # Judge the arrival from the block pin at every corner
 set arrival_corners [setting ARRIVAL_CORNERS {SS TT FF}]

@@ -32,7 +32,7 @@ proc summary_of {dir keys} {
   return $values
 }
 
-puts [format "%-6s %-3s %-6s %9s %9s %9s %9s" mode corner view setup_wns setup_tns hold_wns hold_tns]
+puts [format "%-5s %-6s %-3s %-6s %9s %9s %9s %9s" level mode corner view setup_wns setup_tns hold_wns hold_tns]
 foreach mode $modes {
   foreach corner $corners {
     set flat_dir $build_dir/flat_${mode}_$corner
@@ -45,19 +45,19 @@ foreach mode $modes {
         lappend keys dsp_clk_untimed_flops apb_clk_untimed_flops
       }
       set values [summary_of $dir $keys]
-      puts [format "%-6s %-3s %-6s %9s %9s %9s %9s" $mode $corner $view \
+      puts [format "%-5s %-6s %-3s %-6s %9s %9s %9s %9s" block $mode $corner $view \
         {*}[lmap key {setup_wns setup_tns hold_wns hold_tns} {dict get $values $key}]]
       if {$view eq "model"} {
         continue
       }
       if {[dict get $values dsp_clk_untimed_flops] > 0 || [dict get $values apb_clk_untimed_flops] > 0} {
-        puts [format "%s %s: %d dsp_clk and %d apb_clk flops get no clock edge in OpenSTA and are not checked here" \
+        puts [format "block %s %s: %d dsp_clk and %d apb_clk flops get no clock edge in OpenSTA and are not checked here" \
           $mode $corner [dict get $values dsp_clk_untimed_flops] [dict get $values apb_clk_untimed_flops]]
       }
       foreach check {setup hold} margin [list $setup_margin $hold_margin] {
         set worst [dict get $values ${check}_wns]
         if {$worst eq "-" || $worst < $margin} {
-          lappend failures "$mode $corner flat $check WNS $worst ps under $margin"
+          lappend failures "block $mode $corner flat $check WNS $worst ps under $margin"
         }
       }
     }
@@ -76,26 +76,26 @@ foreach mode $modes {
           continue
         }
         if {$strangers ne "-" && $strangers > 0} {
-          lappend failures "$mode $corner $hop: $strangers of $pins ctx_in pins not driven by the west tile"
+          lappend failures "block $mode $corner $hop: $strangers of $pins ctx_in pins not driven by the west tile"
         }
         if {$setup eq "-" || $hold eq "-" || $setup < $setup_margin || $hold < $hold_margin} {
-          lappend failures "$mode $corner $hop: setup $setup, hold $hold ps"
+          lappend failures "block $mode $corner $hop: setup $setup, hold $hold ps"
         }
       }
-      puts "$mode $corner $view hop hold: [join $text {, }] ps"
+      puts "block $mode $corner $view hop hold: [join $text {, }] ps"
     }
 
     # Compare the views at the ports and the tile pins
     foreach table {ports boundary} {
-      lassign [compare_tables "$mode $corner $table" [read_table $flat_dir/$table.tsv] [read_table $model_dir/$table.tsv] \
+      lassign [compare_tables "block $mode $corner $table" [read_table $flat_dir/$table.tsv] [read_table $model_dir/$table.tsv] \
         $difference_limit] worst key compared misses one_sided
-      puts [format "%s %s %s: %d slacks compared, worst model - flat %+.1f ps at %s, %d over %.1f ps, %d timed in one view" \
+      puts [format "block %s %s %s: %d slacks compared, worst model - flat %+.1f ps at %s, %d over %.1f ps, %d timed in one view" \
         $mode $corner $table $compared $worst $key $misses $difference_limit $one_sided]
       if {$compared == 0} {
-        lappend failures "$mode $corner $table: nothing compared"
+        lappend failures "block $mode $corner $table: nothing compared"
       }
       if {$misses > 0 || $one_sided > 0} {
-        lappend failures "$mode $corner $table: $misses slacks differ by over $difference_limit ps, $one_sided timed in one view"
+        lappend failures "block $mode $corner $table: $misses slacks differ by over $difference_limit ps, $one_sided timed in one view"
       }
     }
   }

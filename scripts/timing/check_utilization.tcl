@@ -18,8 +18,17 @@ proc judge {condition failure} {
   }
 }
 
+# Show the spare cells apart from the routed figure
+proc spare_text {level figures region} {
+  if {[dict get $figures spare_cells] == 0} {
+    return
+  }
+  puts [format "%s spare cells %d, %.1f um2, %.2f%% more, not in the routed figure" $level \
+    [dict get $figures spare_cells] [dict get $figures spare_area] [expr {100.0 * [dict get $figures spare_area] / $region}]]
+}
+
 # Judge the tile: starting utilization and aspect
-set tile [read_figures $build_dir/layout/tile.tsv {cell_area start_area core_area die_width die_height}]
+set tile [read_figures $build_dir/layout/tile.tsv {cell_area start_area core_area die_width die_height spare_cells spare_area}]
 dict with tile {
   set start [expr {100.0 * $start_area / $core_area}]
   set final [expr {100.0 * $cell_area / $core_area}]
@@ -27,6 +36,7 @@ dict with tile {
 }
 puts [format "tile utilization %.1f%% at synthesis (%.1f um2 over a core of %.1f um2), %.1f%% routed" \
   $start [dict get $tile start_area] [dict get $tile core_area] $final]
+spare_text tile $tile [dict get $tile core_area]
 puts [format "tile %.3f x %.3f um, aspect 1:%.2f" [dict get $tile die_width] [dict get $tile die_height] $aspect]
 judge {abs($start - $tile_target) <= $start_tolerance} \
   [format "tile starts at %.1f%%, not within %.1f of %.1f%%" $start $start_tolerance $tile_target]
@@ -35,7 +45,8 @@ judge {abs($aspect - $tile_aspect) <= $aspect_tolerance * $tile_aspect} \
 
 # Judge the top: own cells and SRAMs over the core less the tiles
 set top [read_figures $build_dir/layout/top.tsv {cell_area start_area ram_area tile_area core_area die_width die_height
-  tile_count channel_south channel_west_end channel_east_end channel_band tile_gap pin_channel_widest pin_channel_narrowest}]
+  tile_count channel_south channel_west_end channel_east_end channel_band tile_gap pin_channel_widest pin_channel_narrowest
+  spare_cells spare_area}]
 dict with top {
   set region [expr {$core_area - $tile_area}]
   set start [expr {100.0 * ($start_area + $ram_area) / $region}]
@@ -44,6 +55,7 @@ dict with top {
 }
 puts [format "top utilization %.1f%% at synthesis, %.1f%% routed (own cells %.1f + SRAMs %.1f um2 over %.1f um2 of core less tiles)" \
   $start $final [dict get $top cell_area] [dict get $top ram_area] $region]
+spare_text top $top $region
 puts [format "block %.2f x %.2f um, aspect %.2f:1" [dict get $top die_width] [dict get $top die_height] $aspect]
 judge {abs($start - $top_target) <= $start_tolerance} \
   [format "top starts at %.1f%%, not within %.1f of %.1f%%" $start $start_tolerance $top_target]
@@ -64,6 +76,6 @@ foreach name {south west_end east_end band} {
 lappend text [format "SRAM pins %.2f to %.2f" [dict get $top pin_channel_narrowest] [dict get $top pin_channel_widest]]
 judge {[dict get $top pin_channel_narrowest] > 0.0 && [dict get $top pin_channel_widest] <= $channel_limit} \
   "SRAM pin channels up to [dict get $top pin_channel_widest] um"
-puts "channels [join $text {, }] um (at most $channel_limit)"
+puts "top channels [join $text {, }] um (at most $channel_limit)"
 
 verdict "utilization" $failures

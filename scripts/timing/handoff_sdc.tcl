@@ -160,5 +160,5 @@ file delete $raw_file
 if {[setting PORTS_OUT -] ne "-"} {
   set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
   set count [write_port_slacks [setting PORTS_OUT] $clock_ports]
-  progress "wrote $count port slacks to [setting PORTS_OUT]"
+  progress "wrote $count port slacks of the $level layout at $corner to [setting PORTS_OUT]"
 }

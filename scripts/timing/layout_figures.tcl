@@ -33,8 +33,11 @@ proc box_area {box} {
 
 # Sort the instances
 # Hold cells are the hold repair's own (named hold*) and every delay cell,
-# because repair also turns port buffers into delay cells.
-set figures [dict create cells 0 cell_area 0.0 L 0 R 0 SL 0 hold_cells 0 hold_area 0.0 taps 0 ram_area 0.0 tile_area 0.0]
+# because repair also turns port buffers into delay cells. Spare cells
+# (named spare_*) are counted apart, so that cells, flavors and hold cells
+# are the function's alone.
+set figures [dict create cells 0 cell_area 0.0 L 0 R 0 SL 0 hold_cells 0 hold_area 0.0 taps 0 ram_area 0.0 tile_area 0.0 \
+  spare_cells 0 spare_area 0.0 spare_L 0 spare_R 0 spare_SL 0]
 set tiles {}
 set rams {}
 foreach inst [$block getInsts] {
@@ -50,6 +53,10 @@ foreach inst [$block getInsts] {
     dict incr figures taps
   } elseif {[$master isFiller] || [regexp {^(FILLER|DECAP)} $name]} {
     continue
+  } elseif {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavor] && [string match spare_* [$inst getName]]} {
+    dict incr figures spare_cells
+    dict incr figures spare_$flavor
+    dict set figures spare_area [expr {[dict get $figures spare_area] + [box_area [$inst getBBox]]}]
   } elseif {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavor]} {
     set area [box_area [$inst getBBox]]
     dict incr figures cells
@@ -183,4 +190,5 @@ dict for {key value} $figures {
   puts $stream "$key\t$value"
 }
 close $stream
-progress "$level: [dict get $figures cells] cells, [llength $rams] SRAMs, [llength $tiles] tiles, figures in $out_file"
+progress [format "%s: %d cells and %d spare cells (%.1f um2), %d SRAMs, %d tiles, figures in %s" $level [dict get $figures cells] \
+  [dict get $figures spare_cells] [dict get $figures spare_area] [llength $rams] [llength $tiles] $out_file]

@@ -48,4 +48,5 @@ set last [tcl::mathfunc::max {*}$times]
 set row [list tile [llength $times] [format %.2f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]] \
   [format %.2f $first] [format %.2f $last] [format %.2f [expr {$last - $first}]] [format %.2f $edge]]
 write_table $out_dir/clock.tsv {tree flops mean first last skew reference} [list $row]
-progress [format "clock %-20s flops %6d  mean %7.1f  first %7.1f  last %7.1f  skew %6.1f  (%s) ps" {*}$row]
+progress [format "clock %-20s at %s flops %6d  mean %7.1f  first %7.1f  last %7.1f  skew %6.1f  (%s) ps" \
+  [lindex $row 0] $corner {*}[lrange $row 1 end]]

@@ -48,4 +48,4 @@ foreach port [get_ports *] {
   }
 }
 write_table $out_dir/ports.tsv {port setup_rise setup_fall hold_rise hold_fall} [lsort -index 0 $rows]
-progress "wrote [llength $rows] port slacks to $out_dir/ports.tsv"
+progress "wrote [llength $rows] port slacks of the tile $side at $corner to $out_dir/ports.tsv"
