@@ -51,6 +51,7 @@ include scripts/handoff.mk
 include eco/eco.mk
 include tools/eco.mk
 include scripts/eco_checks.mk
+include scripts/checks_1100.mk
 
 # Model and vectors
 .PHONY: model cases
@@ -88,6 +89,56 @@ early-tile: $(TILE_BUILD)/assens_tile.def
 
 early-top: build/assens_tx/synth.v
 	$(SIGNOFF) run signoff/assens_tx.toml --early build/assens_tx/synth.v
+
+# Release 1.2, dsp_clk at 0.909 ns
+# Both levels are built from rtl/ in folders of their own, by the same
+# stages as release 1.0, with the first outline and spare cells. The top
+# reads the 1.2 tile's views.
+TILE_1100 = build/tile-1100
+TOP_1100 = build/top-1100
+GRADE_1100 = SPARE_CELLS=1 TILE_CLOCK_BALANCE=1 TILE_DIE="38.880 77.760" \
+	TILE_BUILD=$(TILE_1100) TILE_NETLIST=$(SYNTH_1100_TILE) TILE_SDC=constraints/assens_tile_1100.func.sdc \
+	TOP_BUILD=$(TOP_1100) TOP_NETLIST=$(SYNTH_1100_TOP) TOP_SDC=constraints/assens_tx_1100.func.sdc
+GRADE_1100_MAKE = $(MAKE) --no-print-directory $(GRADE_1100)
+
+.PHONY: tile-place-1100 tile-1100 top-place-1100 top-route-1100 top-1100 views-1100
+tile-place-1100: $(SYNTH_1100_TILE)
+	@$(GRADE_1100_MAKE) tile-place
+
+tile-1100: $(SYNTH_1100_TILE)
+	@$(GRADE_1100_MAKE) tile-final tile-views
+
+top-place-1100: tile-1100 $(SYNTH_1100_TOP)
+	@$(GRADE_1100_MAKE) top-place
+
+top-route-1100: tile-1100 $(SYNTH_1100_TOP)
+	@$(GRADE_1100_MAKE) $(TOP_1100)/12_global_route.odb
+
+top-1100: tile-1100 $(SYNTH_1100_TOP)
+	@$(GRADE_1100_MAKE) top-final top-views
+
+views-1100: tile-1100 top-1100
+
+# The 1.2 tile's placed netlist proved equal to the RTL, and its
+# constraints and taps before routing
+.PHONY: eqcheck-tile-1100 early-tile-1100
+eqcheck-tile-1100: tile-place-1100
+	@$(GRADE_1100_MAKE) EQCHECK_DIR=$(or $(realpath build),$(abspath build))/eqcheck-1100 \
+		EQCHECK_SYNTH_SDC=constraints/assens_tile_1100.func.sdc EQCHECK_SYNTH_EFFORT=high eqcheck-tile
+
+early-tile-1100: tile-place-1100
+	$(SIGNOFF) run signoff/assens_tile_1100.toml --early $(TILE_1100)/assens_tile.def --out build/signoff-early-tile-1100
+
+.PHONY: check-layout-tile-1100
+check-layout-tile-1100: tile-place-1100
+	CHECK_LEVEL=tile CHECK_DEF=$(TILE_1100)/assens_tile.def $(CHECK_LAYOUT)
+
+.PHONY: tile-report-1100 top-report-1100
+tile-report-1100: tile-1100
+	@$(GRADE_1100_MAKE) tile-report
+
+top-report-1100: top-1100
+	@$(GRADE_1100_MAKE) top-report
 
 # Floorplan and scan targets
 CHECK_LAYOUT = openroad -exit -no_splash -threads 4 flow/check/check_layout.tcl
@@ -204,22 +255,39 @@ pin-map: $(FIGURES)/assens_tx_pins.png
 
 PICTURES = $(foreach name,assens_tile_placed assens_tile_routed assens_tx_placed assens_tx_routed assens_tx_congestion assens_tx_eco,$(FIGURES)/$(name).png)
 
+# Release 1.2's final layouts with the spare cells in red
+BLOCK_LEFS_1100 = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(TILE_1100)/final/assens_tile.lef
+
+$(FIGURES)/assens_tile_1100.png: $(call content,$(TILE_1100)/final/assens_tile.def $(TILE_1100)/reports/spares.txt flow/common/picture.py)
+	$(PICTURE) layout $(TILE_PICTURE) --mark $(TILE_1100)/reports/spares.txt --mark-label "spare cells" \
+		--caption "release 1.2 tile, final placement" $(TILE_1100)/final/assens_tile.def $@
+
+$(FIGURES)/assens_tx_1100.png: $(call content,$(TOP_1100)/final/assens_tx.def $(TOP_1100)/reports/spares.txt \
+		$(TILE_1100)/final/assens_tile.lef flow/common/picture.py)
+	$(PICTURE) layout --level top --scale 0.21 --columns 4 --lef $(CELL_LEFS) $(BLOCK_LEFS_1100) \
+		--mark $(TOP_1100)/reports/spares.txt --mark-label "spare cells" \
+		--caption "release 1.2 top, final placement, dsp_clk 0.909 ns" $(TOP_1100)/final/assens_tx.def $@
+
+.PHONY: picture-1100
+picture-1100: $(FIGURES)/assens_tile_1100.png $(FIGURES)/assens_tx_1100.png
+
 .PHONY: picture tile-picture top-picture eco-picture
 eco-picture: $(FIGURES)/assens_tx_eco.png
 picture: $(PICTURES)
 tile-picture: $(FIGURES)/assens_tile_placed.png
 top-picture: $(FIGURES)/assens_tx_placed.png
 
-# Full sign-off of both levels and the project's own checks, for release
-# 1.0 and then for release 1.1, whose top is the ECO on 1.0's routed top, and
-# the source checks of rtl/ and tb/. The final DEFs of both releases must keep
-# the digests of their release runs.
+# Full sign-off of every configuration and the project's own checks: release
+# 1.0, release 1.1 (the ECO on 1.0's routed top), release 1.2 (both levels
+# at 0.909 ns), and the source checks of rtl/ and tb/. The final DEFs of all
+# three releases must keep the digests of their release runs.
 SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 3
 OWN_CHECKS = check-scan-tile check-scan-top check-xprop check-sync check-status-bound-bad check-revision-mutants \
 	check-xprop-sources check-flat-timing check-views \
 	check-clock check-cells check-timing-bad check-utilization check-layout-top check-block-views check-handoff
 
-.PHONY: signoff views check-release-1.0 check-release-1.1
+.PHONY: signoff views check-release-1.0 check-release-1.1 check-release-1.2
 views: tile-final tile-views top-final top-views
 
 check-release-1.0: tile-final top-final
@@ -230,42 +298,53 @@ check-release-1.1: eco-final
 	@echo "release 1.1 database against the digest of the release-1.1 run"
 	@sha256sum -c eco/release-1.1.sha256
 
-.PHONY: check-releases
-check-releases: check-release-1.0 check-release-1.1
+check-release-1.2: views-1100
+	@echo "release 1.2 databases against the digests of the release-1.2 run"
+	@sha256sum -c eco/release-1.2.sha256
 
-# The top's and the ECO's sign-off read the tile's run, so they follow it,
-# and then run beside each other and beside the own checks, each branch
-# with its own log
+.PHONY: check-releases
+check-releases: check-release-1.0 check-release-1.1 check-release-1.2
+
+# Each configuration runs in the background with its own log. The tops
+# read their tiles' runs, so both tiles go first, then the tops, the
+# source checks and the own checks side by side.
+comma := ,
 SIGNOFF_LOGS = build/logs
-signoff: views eco-final eco-views
+signoff_background = ( $(SIGNOFF) run signoff/$(1).toml $(2) > $(SIGNOFF_LOGS)/signoff-$(1).log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/signoff-$(1).status ) &
+
+signoff: views eco-final eco-views views-1100
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
-	$(MAKE) --no-print-directory check-release-1.0 || { echo "signoff: check-release-1.0 failed"; status=1; }; \
-	$(MAKE) --no-print-directory check-release-1.1 || { echo "signoff: check-release-1.1 failed"; status=1; }; \
-	$(SIGNOFF) run signoff/assens_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for name in assens_tx assens_tx_eco; do \
-		( $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff-$$name.log 2>&1; \
-			echo $$? > $(SIGNOFF_LOGS)/signoff-$$name.status ) & \
+	for release in 1.0 1.1 1.2; do \
+		$(MAKE) --no-print-directory check-release-$$release || { echo "signoff: check-release-$$release failed"; status=1; }; \
 	done; \
-	( $(SIGNOFF) run signoff/assens_tx_sources.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
-		--out build/signoff/assens_tx_sources > $(SIGNOFF_LOGS)/signoff-assens_tx_sources.log 2>&1; \
-		echo $$? > $(SIGNOFF_LOGS)/signoff-assens_tx_sources.status ) & \
-	( checks=0; for check in $(OWN_CHECKS) eco-checks; do \
+	$(call signoff_background,assens_tile,-j $(SIGNOFF_JOBS)) \
+	$(call signoff_background,assens_tile_1100,-j $(SIGNOFF_JOBS)) \
+	wait; \
+	$(call signoff_background,assens_tx,-j $(TOP_SIGNOFF_JOBS)) \
+	$(call signoff_background,assens_tx_eco,-j $(TOP_SIGNOFF_JOBS)) \
+	$(call signoff_background,assens_tx_1100,-j $(TOP_SIGNOFF_JOBS)) \
+	$(call signoff_background,assens_tx_sources,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage \
+		-j $(TOP_SIGNOFF_JOBS) --out build/signoff/assens_tx_sources) \
+	( checks=0; for check in $(OWN_CHECKS) eco-checks checks-1100; do \
 		echo "make $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; checks=1; }; \
 	done > $(SIGNOFF_LOGS)/own-checks.log 2>&1; echo $$checks > $(SIGNOFF_LOGS)/own-checks.status ) & \
 	wait; \
-	for name in signoff-assens_tx signoff-assens_tx_eco signoff-assens_tx_sources own-checks; do \
+	for name in signoff-assens_tile signoff-assens_tile_1100 signoff-assens_tx signoff-assens_tx_eco signoff-assens_tx_1100 \
+			signoff-assens_tx_sources own-checks; do \
 		echo "== $$name, log in $(SIGNOFF_LOGS)/$$name.log"; cat $(SIGNOFF_LOGS)/$$name.log; \
 		[ "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 ] || { echo "signoff: $$name failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# Both releases' hand-off folders
-handoff: handoff-1.1
+# Every release's hand-off folder
+handoff: handoff-1.1 handoff-1.2
 
 # Continuous integration
 .PHONY: ci
-ci: model bench bench-releases check-sync check-sync-bad check-status-bound-bad check-revision-mutants check-xprop-sources check-xprop-revision-bad tile-place eqcheck-tile eqcheck-tile-fault early check-layout
+ci: model bench bench-releases check-sync check-sync-bad check-status-bound-bad check-revision-mutants check-xprop-sources check-xprop-revision-bad tile-place eqcheck-tile eqcheck-tile-fault early check-layout \
+	tile-place-1100 eqcheck-tile-1100 early-tile-1100 check-layout-tile-1100
 
 .PHONY: help
 help:

@@ -471,6 +471,15 @@ within the 28% cap. The tile then met 0.909 ns at global route with 8.75 ps
 to spare and 9.2% ``SLVT`` cells, where synthesis for 0.909 ns at medium
 effort left 2.1 ps and synthesis with ``SLVT`` cells 7.4 ps at 18.8%.
 
+The port budgets count from the mean clock arrival at the registers, which
+flat timing takes over the tiles' flops too and the tile models over the
+top's own flops only. The two agree only while the top's own flops and the
+tiles' flops are balanced at both corners. Routing moves the top's own flops
+against the tiles by about 10 ps either way from run to run, so the routed
+top's ECO stage measures the offset at SS and FF and, where it exceeds
+4 ps, puts the buffer that balances both corners best before each tile
+clock pin.
+
 The port budgets stay in ns at the block's pins. Inside the tile they are
 derived again in Tile port budgets, At 0.909 ns. The crossing bounds of
 one ``dsp_clk`` period become 909 ps. A bound covers the wire from a

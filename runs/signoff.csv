@@ -14,6 +14,21 @@ assens_tile,setup_slack_ns,0.033723
 assens_tile,synth_cells,10794
 assens_tile,timed_endpoints,11250
 assens_tile,wire_length_um,58711.5
+assens_tile_1100,bench_adopt_cycles,0
+assens_tile_1100,bench_dac_samples_per_cycle,16
+assens_tile_1100,bench_update_cycles,8131
+assens_tile_1100,cell_area_um2,2072.39
+assens_tile_1100,core_area_um2,2874.01
+assens_tile_1100,die_area_um2,3023.31
+assens_tile_1100,excepted_endpoints,0
+assens_tile_1100,exceptions,2
+assens_tile_1100,hold_slack_ns,0.003258
+assens_tile_1100,period_ns,0.909
+assens_tile_1100,power_mw,10.7334
+assens_tile_1100,setup_slack_ns,0.023915
+assens_tile_1100,synth_cells,10988
+assens_tile_1100,timed_endpoints,11250
+assens_tile_1100,wire_length_um,59273.3
 assens_tx,bench_adopt_cycles,0
 assens_tx,bench_dac_samples_per_cycle,16
 assens_tx,bench_update_cycles,8131
@@ -30,6 +45,22 @@ assens_tx,setup_slack_ns,0.061183
 assens_tx,synth_cells,15046
 assens_tx,timed_endpoints,26160
 assens_tx,wire_length_um,435013
+assens_tx_1100,bench_adopt_cycles,0
+assens_tx_1100,bench_dac_samples_per_cycle,16
+assens_tx_1100,bench_update_cycles,8131
+assens_tx_1100,cell_area_um2,3570.76
+assens_tx_1100,core_area_um2,40850.1
+assens_tx_1100,die_area_um2,40850.1
+assens_tx_1100,excepted_endpoints,2776
+assens_tx_1100,exceptions,26
+assens_tx_1100,hold_slack_ns,0.007475
+assens_tx_1100,max_delays_ns,1.909
+assens_tx_1100,period_ns,0.909
+assens_tx_1100,power_mw,158.665
+assens_tx_1100,setup_slack_ns,0.06383
+assens_tx_1100,synth_cells,14676
+assens_tx_1100,timed_endpoints,26160
+assens_tx_1100,wire_length_um,422375
 assens_tx_eco,bench_adopt_cycles,0
 assens_tx_eco,bench_dac_samples_per_cycle,16
 assens_tx_eco,bench_update_cycles,8131
