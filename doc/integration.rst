@@ -28,7 +28,12 @@ Release      Commit   Content
 1.0          59d92d3  the block as first signed off
 1.1          46c2a78  adds the read-only register ``REVISION`` (0x02C, ``0x00000101``) as an
                       ECO on 1.0's routed top
+1.2          1d744e5  revision 1.1 laid out anew with ``dsp_clk`` at 0.909 ns (1.1 GHz), pin
+                      compatible with 1.0, with spare cells
 ============ ======== ==========================================================================
+
+Release 1.2 has a document of its own, Integration of release 1.2, which
+gives what differs at 1.1 GHz. The rest of this document holds for it.
 
 Release 1.1 changes only the top's standard cells and wires: 470 cells were
 added in free sites, 57 that the change left unread were removed, and no

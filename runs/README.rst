@@ -274,3 +274,93 @@ The record of each run is in the file named in the last column.
      - n/a
      - n/a
      - ``pictures.rst``
+   * - tile, release 1.0's netlist at 0.909 ns
+     - global route
+     - +12.4
+     - 0
+     - +7.8
+     - 1 track
+     - n/a
+     - 2,058 (72%), SLVT 15.3%
+     - ``grade-1100.rst``
+   * - tile, synthesized for 0.909 ns at medium effort
+     - global route
+     - +2.1
+     - 0
+     - +7.0
+     - 3 tracks
+     - n/a
+     - 2,098 (73%), SLVT 12.5%
+     - ``grade-1100.rst``
+   * - tile, synthesized for 0.909 ns with SLVT cells
+     - global route
+     - +7.4
+     - 0
+     - +6.7
+     - 1 track
+     - n/a
+     - 2,058 (72%), SLVT 18.8%
+     - ``grade-1100.rst``
+   * - tile, synthesized for 0.909 ns at high effort
+     - GDS and views
+     - +11.0
+     - 0
+     - +6.3
+     - 7 tracks at global route
+     - 0
+     - 2,078 (72%), SLVT 9.2%
+     - ``grade-1100.rst``
+   * - top, first on the 0.909 ns tile, scan budget 500 ps
+     - global route
+     - -3.3
+     - -3.3
+     - +8.2
+     - 9,822 tracks
+     - n/a
+     - 3,527.3
+     - ``grade-1100.rst``
+   * - tile, release 1.2 with spares
+     - GDS and views
+     - +23.2
+     - 0
+     - +5.2
+     - 2 tracks at global route
+     - 0
+     - 2,093 (73%)
+     - ``grade-1100.rst``
+   * - top, release 1.2 with spares, before the clock balance
+     - GDS and views
+     - +54.9
+     - 0
+     - +9.0
+     - 39 edges short at global route
+     - 0
+     - 3,570.1
+     - ``grade-1100.rst``
+   * - top, three more routed tops for the clock offset
+     - GDS
+     - +26.2 to +54.2
+     - 0
+     - +8.6 to +9.1
+     - 10 to 27 edges short at global route
+     - 0
+     - n/a
+     - ``grade-1100.rst``
+   * - top, release 1.2 with the tile clock balance
+     - GDS and views
+     - +55.3
+     - 0
+     - +9.0
+     - 39 edges short at global route
+     - 0
+     - 3,570.8
+     - ``grade-1100.rst``
+   * - both, release 1.2 sign-off (development runs)
+     - sign-off
+     - tile +23.9, top +63.8
+     - 0
+     - tile +3.3, top +7.5
+     - n/a
+     - 0
+     - tile 2,072.4, top 3,570.8
+     - ``grade-1100.rst``
