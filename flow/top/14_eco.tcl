@@ -14,14 +14,7 @@ file mkdir $report_dir
 # starts this one
 if {[info exists ::env(TILE_CLOCK_PROBE)]} {
   set corner $::env(TILE_CLOCK_PROBE)
-  set ::clock_tree_built 1
-  read_timing_views $corner
-  read_macro_timing $corner
-  read_db $build_dir/13_detail_route.odb
-  read_sdc $sdc_file
-  read_wire_rc
-  set_propagated_clock [all_clocks]
-  read_spef $build_dir/14_eco_before.spef
+  open_top_corner $build_dir/13_detail_route.odb $build_dir/14_eco_before.spef $corner
   probe_tile_clocks [ord::get_db_block] [tile_tree_tables [tile_view $corner]] $tile_clock_candidates \
     $report_dir/tile_clock_$corner.txt
   exit

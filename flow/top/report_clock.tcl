@@ -10,14 +10,7 @@ file mkdir $report_dir
 set corner $::env(REPORT_CORNER)
 
 # Time the final layout with one corner loaded, as sign-off does
-set ::clock_tree_built 1
-read_timing_views $corner
-read_macro_timing $corner
-read_db $build_dir/15_finish.odb
-read_sdc $sdc_file
-read_wire_rc
-set_propagated_clock [all_clocks]
-read_spef $final_dir/assens_tx.spef
+open_top_corner $build_dir/15_finish.odb $final_dir/assens_tx.spef $corner
 set tile_tables [tile_tree_tables [tile_view $corner]]
 
 # Report the tile pins, the flops behind them and the top's own registers

@@ -175,6 +175,19 @@ proc tile_view {corner} {
   return [regsub {_SS\.lib$} $::tile_lib "_$corner.lib"]
 }
 
+# Open a routed database at one corner with its extracted wires, as
+# sign-off times it
+proc open_top_corner {db_file spef_file corner} {
+  set ::clock_tree_built 1
+  read_timing_views $corner
+  read_macro_timing $corner
+  read_db $db_file
+  read_sdc $::sdc_file
+  read_wire_rc
+  set_propagated_clock [all_clocks]
+  read_spef $spef_file
+}
+
 # Open a saved stage at the slow corner, or at several corners each with
 # its own cell, SRAM and tile views. The cell libraries go first because
 # the first one read sets the units, and the SRAM views are in ns and pF.
