@@ -4,7 +4,11 @@ Design review
 The plan was reviewed before design work by reading concrete cases through it:
 areas and pin counts against the floorplan, budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. A second
-reading of the plan added cases 8 to 13. Each row gives the failing case, its
+reading of the plan added cases 8 to 13, and the review of release 1.3, which
+puts revision 1.2 into release 1.2's routed top as a metal-only change, added
+R13-1 to R13-5. The rest of revision 1.2 is covered by the bench tests
+``auto_adopt`` and ``auto_collisions`` and by the mutants in
+``tests/mutants/auto_adopt``. Each row gives the failing case, its
 severity, the fix that the plan adopted (or the reason for none) and the
 testbench run or flow run that covers it. Bench runs are named by their
 ``+test=`` argument (see ``tb/README.rst``).
@@ -119,3 +123,47 @@ testbench run or flow run that covers it. Bench runs are named by their
      - Only R0, R180, MX and MY are allowed. The strip height and block outline
        come from the unturned sizes.
      - ``flow/check/check_layout.tcl`` (macro orientation)
+   * - R13-1
+     - An APB reset during a round with ``auto_adopt`` leaves the automatic
+       load armed, so the tiles change their coefficients under an APB reset.
+     - high
+     - An APB reset clears the round's copy of ``auto_adopt`` too. The round
+       goes on with its own ``mu``, updates the shadow set and ends without an
+       automatic load.
+     - ``auto_resets`` (in an ``auto_adopt`` round, APB resets that fall before
+       the update edge and end before, across or after it leave the tiles'
+       set, and later ones leave the load at ``U + 3``), mutants in
+       ``tests/mutants/auto_adopt``
+   * - R13-2
+     - The constraints and the crossing entries cannot name the new flops as
+       they name ``mu``, because the used spare flops keep their instance
+       names and the released constraints must not change.
+     - high
+     - Release 1.3 has functional and shift constraints of its own, which name
+       the used spare flops in the bound on held data, and its crossing
+       entries name them too.
+     - sdc, constrained and crossings checks of the 1.3 top
+       (``signoff/assens_tx_metal.toml``), released configurations unchanged
+   * - R13-3
+     - The plan read ``layers`` in the ``[frozen]`` table the wrong way round,
+       as the layers that the change may touch.
+     - medium
+     - ``layers`` lists the held layers. The spares used and the layers
+       changed go into the record.
+     - frozen check of the 1.3 top
+   * - R13-4
+     - Nets that are rerouted from the patch let the router move their
+       neighbours as well (release 1.1 changed 2,271 nets for 688 with changed
+       pins).
+     - medium
+     - Every other wire is held by a method that the router cannot undo. The
+       held nets are made special, and the changed nets' wiring is spliced into
+       the patched DEF. The count takes in clock and tie nets.
+     - ``nets_rerouted`` within its goal, held layers unchanged
+   * - R13-5
+     - The done line and the fallback of the plan disagree on a release with
+       a listed miss.
+     - low
+     - With a listed miss the 1.3 top stands at SIGNOFF OPEN, and the README
+       says that 1.3 is not signed off.
+     - the 1.3 top's sign-off verdict in the release run

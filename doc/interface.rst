@@ -41,18 +41,23 @@ ports are undefined for ``LATENCY`` plus 10 cycles after ``dsp_rst_n`` rises.
    Resets the ``dsp_clk`` control logic. The shadow set and every tile's
    coefficients return to the identity set, the live cosine and sine registers
    to 0 (so the DAC carries zeros until software applies a shift), and a
-   capture round ends without an update. ``err_ready`` is low. The APB side
-   sees ``STATUS.dsp_in_reset`` and refuses every ``CMD`` and ``ADOPT`` write.
-   A command in flight is lost and its busy flag clears. APB registers keep
-   their values. No adopt results from the reset.
+   capture round ends without an update. The round's copy of
+   ``CTRL.auto_adopt`` is cleared, so no automatic load follows either.
+   ``err_ready`` is low. The APB side sees ``STATUS.dsp_in_reset`` and refuses
+   every ``CMD`` and ``ADOPT`` write. A command in flight is lost and its busy
+   flag clears. APB registers keep their values. No adopt results from the
+   reset.
 
 ``apb_rst_n`` alone
-   Resets the APB registers (staged values, ``CTRL``, flags and requests) to 0.
+   Resets the APB registers (staged values, ``CTRL`` with ``auto_adopt``, flags
+   and requests) to 0.
    ``apb_pready`` is low while the APB domain is in reset, so no transfer
    completes. An access whose setup phase falls in the reset completes one
-   cycle after the reset ends, with ``apb_pslverr`` set and no effect. The shadow set, the tiles' coefficients, the live cosine and sine
-   and a running round are kept. No command and no adopt results from the
-   reset.
+   cycle after the reset ends, with ``apb_pslverr`` set and no effect. The
+   shadow set, the tiles' coefficients, the live cosine and sine and a
+   running round are kept. The round goes on with its own ``mu`` and ``skip``
+   and updates the shadow set, but the reset cancels its automatic load
+   (Capture round). No command and no adopt results from the reset.
 
 Both together
    Every control register of both domains is reset. The first access after the
@@ -103,6 +108,7 @@ Figure           Value   Meaning
 ================ ======= =====================================================================
 LATENCY          29      stream ports to DAC ports, in ``dsp_clk`` cycles
 COEF_TO_DAC      4       tiles load a set at edge ``A``, the first block with it leaves after ``A + 4``
+AUTO_LOAD_EDGES  3       tiles load a round's update at edge ``U + 3``, ``U`` being the update edge
 CAPTURE_OFFSET   16      capture row 0 leaves the DAC ports after edge ``R + 16``
 TIMEOUT          8,160   a round without its 1,024 error beats ends at edge ``R + 8160``
 ================ ======= =====================================================================
@@ -120,7 +126,7 @@ refused completes with ``apb_pslverr`` set and has no effect.
 Offset  Name             Access Fields
 ======= ================ ====== =====================================================================
 0x000   ID               RO     ``0x41535458``
-0x004   CTRL             RW     [4:0] ``mu``, [20:8] ``skip`` in beats
+0x004   CTRL             RW     [4:0] ``mu``, [20:8] ``skip`` in beats, [24] ``auto_adopt``
 0x008   CMD              WO     [3:0] command code (table below)
 0x00C   ADOPT            WO     [0] write 1 to adopt the shadow set in every tile, 0 does nothing
 0x010   STATUS           RO     flags (table below)
@@ -130,7 +136,7 @@ Offset  Name             Access Fields
 0x020   STORE_WDATA1     RW     [13:0] bits 45 to 32 of a store word
 0x024   STORE_RDATA0     RO     [31:0] bits 31 to 0 of the word read by ``STORE_READ``
 0x028   STORE_RDATA1     RO     [13:0] bits 45 to 32
-0x02C   REVISION         RO     [15:8] major, [7:0] minor revision of the function, ``0x00000101``
+0x02C   REVISION         RO     [15:8] major, [7:0] minor revision of the function, ``0x00000102``
 0x040   SHADOW_0 to _7   RW     [9:0] staged coefficient ``w[i]`` at ``0x040 + 4i``
 0x080   COS_0 to _15     RW     [7:0] staged cosine of position ``p`` at ``0x080 + 4p``
 0x0C0   SIN_0 to _15     RW     [7:0] staged sine of position ``p`` at ``0x0C0 + 4p``
@@ -140,17 +146,21 @@ Reserved bits read 0. Every other address, a write to a read-only register and
 a read of a write-only one are refused. ``ID`` and ``REVISION`` are constants,
 and every other register resets to 0.
 
-``REVISION`` gives the revision of the function, not of the implementation. It
-reads ``0x00000101`` (revision 1.1) from release 1.1 on, and it changes only
-with a change of what this page describes. A new implementation of the same
-function, such as a faster speed grade, keeps ``0x00000101``. Release 1.0 has
-no ``REVISION``, so there every access to 0x02C is refused as well.
+``REVISION`` gives the revision of the function, not of the implementation,
+and it changes only with a change of what this page describes. This page
+describes revision 1.2, which release 1.3 implements and where ``REVISION``
+reads ``0x00000102``. Releases 1.1 and 1.2 implement revision 1.1 and read
+``0x00000101``. Revision 1.1 has no ``CTRL.auto_adopt``, so there bit 24 of
+``CTRL`` is reserved and every round waits for an ``ADOPT``. A new
+implementation of the same function, such as the faster speed grade of
+release 1.2, keeps the value. Release 1.0 has no ``REVISION``, so there every
+access to 0x02C is refused as well.
 
 ==== ============== ==================================================================================
 Code Command        Action in the ``dsp_clk`` domain
 ==== ============== ==================================================================================
 1    APPLY          the 16 staged cosines and sines become live in every position on one edge
-2    CAPTURE        starts a capture round with ``CTRL.skip`` and ``CTRL.mu``
+2    CAPTURE        starts a capture round with ``CTRL.skip``, ``CTRL.mu`` and ``CTRL.auto_adopt``
 3    SHADOW_WRITE   the shadow set becomes the 8 staged ``SHADOW_i`` values on one edge
 4    SHADOW_READ    the staged ``SHADOW_i`` registers take the shadow set
 5    STORE_LOAD     the shadow set takes bin ``STORE_ADDR.bin`` of the store, if its parity and valid bits hold
@@ -186,7 +196,9 @@ Normal operation is set up in this order:
    ``STORE_ADDR`` and issue ``STORE_LOAD``.
 #. Write 1 to ``ADOPT``. Every tile uses the set from one ``dsp_clk`` edge on.
 #. For adaptation, write ``CTRL`` and issue ``CAPTURE``. Poll ``STATUS`` until
-   ``round_busy`` is 0, read the result with ``SHADOW_READ`` and adopt it.
+   ``round_busy`` is 0, read the result with ``SHADOW_READ`` and adopt it. With
+   ``CTRL.auto_adopt`` set, the tiles load the result by themselves, and they
+   hold it by the time ``round_busy`` reads 0 with ``round_done`` set.
 
 Each command is carried by a request and acknowledge handshake, and the data it
 takes (staged registers, ``CTRL``, ``STORE_*``) is held stable until
@@ -222,12 +234,26 @@ load the new set, found at the DAC ports as the first block with the new set
 less ``COEF_TO_DAC``. It is 0 when the load comes first. The requirement is 3 at
 most.
 
+A round started with ``CTRL.auto_adopt`` set adopts its own result. When it
+ends with an update at edge ``U`` (``R + ROUND_CYCLES``), every tile loads the
+updated set at edge ``U + AUTO_LOAD_EDGES``. The update is written into the
+shadow set at ``U`` and reaches the tiles' coefficient inputs through the two
+register stages at ``U + 1`` and ``U + 2``, so ``U + 3`` is the first edge at
+which the tiles can load it. The load uses the adopt's strobe, and the tiles
+again change from one whole set to another on one edge.
+``auto_adopt_cycles`` counts the ``dsp_clk`` edges after ``U`` up to and
+including the edge at which the tiles load the update, found at the DAC ports
+as for ``adopt_cycles``. It is 3 for every such round, and the requirement is
+3 at most.
+
 Capture round
 -------------
 
-``CAPTURE`` starts a round. The ``dsp_clk`` domain raises ``err_ready`` from a
-register after edge ``R``. ``err_ready`` is low between rounds, so its rise marks
-the window for the monitor:
+``CAPTURE`` starts a round. The ``dsp_clk`` domain takes ``CTRL.skip``,
+``CTRL.mu`` and ``CTRL.auto_adopt`` on the edge before ``R`` and keeps them
+for the round, so a later write to ``CTRL`` acts on the next round. It raises
+``err_ready`` from a register after edge ``R``. ``err_ready`` is low between
+rounds, so its rise marks the window for the monitor:
 
 * Row ``c`` (0 to 255) of the capture holds the precompensator inputs of the
   block that leaves the DAC ports after edge ``R + 16 + c``. The sample before
@@ -254,6 +280,17 @@ If the 1,024th kept beat is not taken at or before edge ``R + 8160``, the round
 ends at that edge. ``err_ready`` falls, ``round_timeout`` is set,
 ``ROUND_CYCLES`` reads 8,160 and the shadow set is not changed. A ``dsp_rst_n``
 during a round drops it without an update.
+
+Only a round that was started with ``auto_adopt`` set and ends with an update
+loads the tiles by itself (Adoption). A round started with ``auto_adopt`` 0,
+one that times out and one that a ``dsp_rst_n`` drops load nothing, and the
+tiles keep their set until an ``ADOPT``. An ``apb_rst_n`` in a round cancels
+its automatic load as well. The round still ends with its update, which
+stays in the shadow set for an ``ADOPT``. Counted at the pin, the load is
+cancelled when ``apb_rst_n`` falls after the ``CAPTURE`` write and before edge
+``U``, except that a fall in the last cycle before ``U`` leaves the load in
+place when the first synchroniser stage settles late. A reset whose pin falls
+after ``U`` leaves the load at ``U + 3``.
 
 At one beat in four cycles from ``R`` with a skip of 1,000, the update lands at
 ``R + 8127``. At one beat a cycle with no skip, it lands at ``R + 4379``, because
@@ -340,8 +377,13 @@ Requests                                                    Outcome
 ``SHADOW_i`` write during ``SHADOW_WRITE``/``SHADOW_READ``  refused
 ``STORE_*`` write during a store command                    refused
 ``CTRL`` write during ``CAPTURE``'s handshake               refused
+``CTRL`` write in a round                                   served, ``auto_adopt``, ``mu`` and ``skip`` act on the next round
 ``ADOPT`` while the update writes the shadow set            the tiles load the old or the new set, whole
 ``ADOPT`` and ``SHADOW_WRITE``/``STORE_LOAD`` at once       likewise, old or new set
+``ADOPT`` around an automatic load at ``U + 3``             an adopt loading by ``U + 2`` takes the old set, ``U + 3``
+                                                            then loads the new one, ``ADOPT`` handshake as usual
+``apb_rst_n`` in a round with ``auto_adopt``                the round updates the shadow set, no automatic load
+                                                            (Capture round)
 ``SHADOW_READ`` during a round                              served, returns the set before or after the update
 APB and the ``dsp_clk`` side on the coefficient store       never meet, only commands access the store
 Error beats beyond 1,024                                    not taken (``err_ready`` is low)

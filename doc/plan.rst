@@ -280,9 +280,16 @@ synchronously, because the kit's scan flops have no asynchronous reset.
 Reset       Synchronised into ``dsp_clk``                                   Synchronised into ``apb_clk``
 =========== =============================================================== ===============================================================
 dsp_rst_n   DSP control reset of the tiles, the shadow set, the live        ``STATUS.dsp_in_reset``, refusals, drops ``cmd_req`` and
-            cosine and sine, the round and the store interface              ``adopt_req``
-apb_rst_n   masks ``coef_load``, drops the acknowledges, ignores requests    APB control reset, ``apb_pready`` low
+            cosine and sine, the round and the store interface, clears      ``adopt_req``, keeps ``CTRL`` with ``auto_adopt``
+            ``round_auto``, masks ``coef_load``
+apb_rst_n   masks ``coef_load``, clears ``round_auto`` (a running round     APB control reset, ``CTRL.auto_adopt`` included,
+            keeps its ``mu`` and ``skip``), drops the acknowledges,         ``apb_pready`` low
+            ignores requests
 =========== =============================================================== ===============================================================
+
+The three ``auto_load`` stages of revision 1.2 take neither reset. Both
+resets clear ``round_auto``, which feeds them, and both raise the mask, which
+holds ``coef_load`` low for the three edges that flush them.
 
 The minimum reset length of 8 ``apb_clk`` cycles (Interface, Clocks and resets)
 comes from a handshake caught in flight, which must be cleared so that neither
@@ -535,6 +542,40 @@ net that it uses. The spares are not on the scan chains, since the chains
 take scan flops alone. They have no reader, so equivalence sees no logic in
 them, and with constant inputs they add only leakage to the power figures.
 Every size figure gives their count and area apart from the function's.
+
+Revision 1.2 as a metal-only change
+-----------------------------------
+
+Release 1.3 implements revision 1.2 of the function, which lets a round
+adopt its own result (Interface, Adoption), on release 1.2's routed top. It
+changes only the top's metal and connects spare cells, so the tiles, the
+outline, the pins and every placed cell of release 1.2 stay. The RTL change
+is ``eco/rtl-1.3.patch``:
+
+* ``CTRL.auto_adopt`` is one ``apb_clk`` flop beside ``mu`` and ``skip``, with
+  the same write and reset, read back at bit 24.
+* ``assens_command`` copies it into ``round_auto`` on the edge that takes
+  ``mu`` and ``skip``. Like them it crosses as data that the ``CMD``
+  handshake holds stable, without a synchroniser. The flag is cleared on
+  every edge with ``dsp_reset | apb_reset_seen``, so an APB reset in a round
+  cancels the round's automatic load.
+* ``assens_adopt`` carries ``round_update & round_auto`` through three
+  stages (``auto_load``), and the strobe becomes
+  ``((synchronised & ~previous) | auto_load[2]) & ~mask``. The update is in
+  the shadow set at ``U``, in the distribution register at ``U + 1`` and in
+  the tiles' ``coef_data`` input register at ``U + 2``, so the third stage
+  strobes the load at ``U + 3``.
+
+The new flops are spare ``DFFHQNx1`` without scan and without a reset pin.
+``CTRL.auto_adopt`` and ``round_auto`` take their resets through the gates in
+front of their flops, and the ``auto_load`` stages rely on the mask (Clocks,
+resets and modes). The
+last stage drives the strobe, which must still reach the farthest tile's
+clock gate in one cycle from a spare placed where the cluster grid put it.
+Release 1.3 has its own functional and shift constraints, which name the
+used spare flops in the bound on held data, because the spares keep their
+instance names and the released constraints stay as they are (Design
+review, R13-2).
 
 Risks
 -----

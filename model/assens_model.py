@@ -286,3 +286,129 @@ def store_load(words):
             return None
         shadow.extend(fields["coefficients"])
     return shadow
+
+
+# CTRL and REVISION of revision 1.2
+REVISION = 0x00000102
+CTRL_SKIP_SHIFT = 8
+CTRL_AUTO_ADOPT_BIT = 24
+AUTO_LOAD_EDGES = 3
+
+
+def ctrl_fields(word):
+    return {
+        "mu": word & 0x1F,
+        "skip": (word >> CTRL_SKIP_SHIFT) & 0x1FFF,
+        "auto_adopt": (word >> CTRL_AUTO_ADOPT_BIT) & 1,
+    }
+
+
+def ctrl_word(fields):
+    return fields["mu"] | fields["skip"] << CTRL_SKIP_SHIFT | fields["auto_adopt"] << CTRL_AUTO_ADOPT_BIT
+
+
+# Levels are 0, 1 or None for unknown, as after power-up.
+def level_and(a, b):
+    if a == 0 or b == 0:
+        return 0
+    if a is None or b is None:
+        return None
+    return 1
+
+
+def level_or(a, b):
+    if a == 1 or b == 1:
+        return 1
+    if a is None or b is None:
+        return None
+    return 0
+
+
+def level_not(a):
+    return None if a is None else 1 - a
+
+
+class Adoption:
+    # The dsp_clk side of adoption, one call of edge() for each rising edge. The arguments of edge()
+    # are the levels in the cycle before that edge. adopt is the synchronised rising edge of ADOPT,
+    # apb_reset_seen the APB reset after its two synchroniser stages.
+
+    def __init__(self):
+        self.ctrl = ctrl_fields(0)
+        self.capture_pending = False
+        self.round_auto = None
+        self.auto_stages = [None, None, None]
+        self.mask = None
+        self.shadow = None
+        self.coef_data = None
+        self.coef_input = None
+        self.tiles = None
+        self.edge_count = 0
+        self.loads = []
+
+    def write_ctrl(self, word):
+        # refused while CAPTURE's handshake holds CTRL
+        if self.capture_pending:
+            return False
+        self.ctrl = ctrl_fields(word)
+        return True
+
+    def read_ctrl(self):
+        return ctrl_word(self.ctrl)
+
+    def request_capture(self):
+        self.capture_pending = True
+
+    def apb_reset(self):
+        self.ctrl = ctrl_fields(0)
+        self.capture_pending = False
+
+    def edge(self, capture=0, update=None, shadow_write=None, adopt=0, dsp_reset=0, apb_reset_seen=0):
+        reset_seen = level_or(dsp_reset, apb_reset_seen)
+        round_update = 0 if update is None else 1
+        load = level_and(level_or(adopt, self.auto_stages[2]), level_not(self.mask))
+        self.edge_count += 1
+
+        # tiles
+        if dsp_reset:
+            self.tiles = IDENTITY_SET
+        elif load == 1:
+            self.tiles = self.coef_input
+            self.loads.append((self.edge_count, self.coef_input))
+        elif load is None:
+            self.tiles = None
+
+        # shadow set and its two stages to the tiles
+        self.coef_input = self.coef_data
+        self.coef_data = self.shadow
+        if dsp_reset:
+            self.shadow = IDENTITY_SET
+        elif round_update:
+            self.shadow = tuple(update)
+        elif shadow_write is not None:
+            self.shadow = tuple(shadow_write)
+
+        # automatic load and the round's flag
+        self.auto_stages = [level_and(round_update, self.round_auto)] + self.auto_stages[:2]
+        self.mask = reset_seen
+        taken = self.ctrl["auto_adopt"] if capture else self.round_auto
+        self.round_auto = level_and(level_not(reset_seen), taken)
+        if capture:
+            self.capture_pending = False
+        return load
+
+
+def apb_reset_seen_edges(first_edge, late=False, held_edges=80):
+    # Give the edges before which apb_reset_seen is 1, for an apb_rst_n that falls just before
+    # first_edge. The second stage shows it at the second edge, or the third when the first
+    # stage settles late, and the flops behind it act on the next.
+    seen = first_edge + 1 + (1 if late else 0)
+    return range(seen + 1, seen + 1 + held_edges)
+
+
+def auto_load_kept(update_edge, first_edge, late=False):
+    # An APB reset whose pin falls before the update edge cancels the load, except a fall in the
+    # last cycle before it with a late first stage.
+    if first_edge < update_edge:
+        return False
+    return not (first_edge == update_edge and not late)

@@ -289,6 +289,179 @@ def test_store_packing():
     expect("adapted ignored", model.store_load([words[0] ^ (1 << 45), words[1]]), shadow)
 
 
+OLD_SET = (200, 30, -20, 300, 10, 0, 0, -15)
+NEW_SET = (300, -40, 25, 210, -5, 12, 8, 0)
+ROUND_EDGES = 4379
+
+
+def powered_up(auto_adopt=1):
+    # Reset both domains, configure the old set in shadow and tiles, and write CTRL.
+    control = model.Adoption()
+    for _ in range(80):
+        control.edge(dsp_reset=1, apb_reset_seen=1)
+    control.edge(shadow_write=OLD_SET)
+    for _ in range(3):
+        control.edge()
+    control.edge(adopt=1)
+    if control.tiles != OLD_SET:
+        raise AssertionError(f"set-up: tiles hold {control.tiles}")
+    control.write_ctrl(model.ctrl_word({"mu": 10, "skip": 0, "auto_adopt": auto_adopt}))
+    return control
+
+
+def run_round(control, update=NEW_SET, tail=20, events=None, reset_edges=(), ctrl_writes=None):
+    # Capture, update at U = capture + ROUND_EDGES and run tail edges after U. Edges given to this
+    # function and the loads it returns count from U.
+    events = events or {}
+    ctrl_writes = ctrl_writes or {}
+    control.request_capture()
+    update_edge = control.edge_count + 5 + ROUND_EDGES
+    first_load = len(control.loads)
+    while control.edge_count < update_edge + tail:
+        offset = control.edge_count + 1 - update_edge
+        if offset in ctrl_writes and not control.write_ctrl(ctrl_writes[offset]):
+            raise AssertionError(f"CTRL write before edge U + {offset} refused")
+        inputs = dict(events.get(offset, {}))
+        if offset == -ROUND_EDGES:
+            inputs["capture"] = 1
+        if offset == 0 and update is not None:
+            inputs["update"] = update
+        if offset in reset_edges:
+            inputs["apb_reset_seen"] = 1
+            control.apb_reset()
+        control.edge(**inputs)
+    return [(edge - update_edge, loaded) for edge, loaded in control.loads[first_load:]]
+
+
+def test_ctrl_register():
+    cases = [
+        (0x0100_0000, 0x0100_0000),
+        (0xFEFF_FFFF, 0x001F_FF1F),
+        (0xFFFF_FFFF, 0x011F_FF1F),
+        (0x0000_0000, 0x0000_0000),
+    ]
+    control = model.Adoption()
+    for written, read in cases:
+        control.write_ctrl(written)
+        expect(f"CTRL after writing {written:#010x}", control.read_ctrl(), read)
+    control.write_ctrl(0xFFFF_FFFF)
+    control.apb_reset()
+    expect("CTRL after the APB reset", control.read_ctrl(), 0)
+    expect("REVISION major, minor", [model.REVISION >> 8, model.REVISION & 0xFF], [1, 2])
+
+
+def test_auto_load_edge():
+    # load the update at U + 3 exactly, and nothing before
+    control = powered_up()
+    loads = run_round(control)
+    if loads != [(model.AUTO_LOAD_EDGES, NEW_SET)]:
+        raise AssertionError(f"auto round: loads {loads}, expected the new set at U + 3")
+
+    # load nothing with auto_adopt 0 or after a timeout
+    control = powered_up(auto_adopt=0)
+    expect("loads with auto_adopt 0", len(run_round(control)), 0)
+    if control.shadow != NEW_SET or control.tiles != OLD_SET:
+        raise AssertionError("auto_adopt 0: the update must reach the shadow set only")
+    control = powered_up()
+    expect("loads after a timeout", len(run_round(control, update=None)), 0)
+
+
+def test_auto_adopt_taken_at_capture():
+    # clear auto_adopt during an auto round, the round still loads
+    control = powered_up()
+    cleared = model.ctrl_word({"mu": 11, "skip": 0, "auto_adopt": 0})
+    loads = run_round(control, ctrl_writes={-ROUND_EDGES + 5: cleared})
+    expect("load edges with auto_adopt cleared in the round", [edge for edge, _ in loads], [3])
+
+    # set it during a round with auto_adopt 0, only the next round loads
+    control = powered_up(auto_adopt=0)
+    set_again = model.ctrl_word({"mu": 11, "skip": 0, "auto_adopt": 1})
+    loads = run_round(control, ctrl_writes={-100: set_again})
+    expect("loads with auto_adopt set in the round", len(loads), 0)
+    loads = run_round(control, update=OLD_SET)
+    if loads != [(3, OLD_SET)]:
+        raise AssertionError(f"next round: loads {loads}")
+
+    # refuse a CTRL write during CAPTURE's handshake
+    control = powered_up()
+    control.request_capture()
+    if control.write_ctrl(0):
+        raise AssertionError("CTRL write during CAPTURE's handshake accepted")
+    expect("CTRL kept", control.read_ctrl() >> model.CTRL_AUTO_ADOPT_BIT, 1)
+
+
+def test_adopt_meets_auto_load():
+    # An ADOPT strobe up to U + 2 loads the old set, and U + 3 loads the new one.
+    for offset in range(-2, 6):
+        control = powered_up()
+        loads = run_round(control, events={offset: {"adopt": 1}})
+        wanted = [(offset, OLD_SET)] if offset <= 2 else []
+        wanted.append((3, NEW_SET))
+        if offset > 3:
+            wanted.append((offset, NEW_SET))
+        if loads != wanted:
+            raise AssertionError(f"ADOPT at U + {offset}: loads {loads}, expected {wanted}")
+
+
+def test_apb_reset_cancels_auto_load():
+    # pins falling before, across and after the update edge
+    for offset in (-4000, -400, -40, -2, -1, 0, 1, 2, 20):
+        for late in (False, True):
+            control = powered_up()
+            reset_edges = set(model.apb_reset_seen_edges(offset, late))
+            loads = run_round(control, tail=200, reset_edges=reset_edges)
+            kept = model.auto_load_kept(0, offset, late)
+            wanted = [(3, NEW_SET)] if kept else []
+            if loads != wanted:
+                raise AssertionError(f"pin falling before edge U + {offset}, late {late}: loads {loads}, expected {wanted}")
+
+            # the round still updates the shadow set, and CTRL is reset
+            if control.shadow != NEW_SET or control.read_ctrl() != 0:
+                raise AssertionError(f"pin falling before edge U + {offset}: shadow set {control.shadow}, CTRL {control.read_ctrl():#x}")
+
+    # fall within the last cycle before U cancels unless the first stage is late
+    expect("rule at U", [model.auto_load_kept(0, 0, late) for late in (False, True)], [0, 1])
+
+
+def test_dsp_reset_drops_auto_round():
+    # drop the round, the tiles take the identity set and nothing loads afterwards
+    control = powered_up()
+    events = {edge: {"dsp_reset": 1} for edge in range(-ROUND_EDGES + 300, -ROUND_EDGES + 380)}
+    loads = run_round(control, update=None, events=events)
+    expect("loads in a dropped round", len(loads), 0)
+    if control.tiles != model.IDENTITY_SET or control.round_auto != 0:
+        raise AssertionError(f"after the DSP reset: tiles {control.tiles}, round flag {control.round_auto}")
+
+    # an update without a new capture would not load, CTRL kept through the reset
+    loads_before = len(control.loads)
+    control.edge(update=NEW_SET)
+    for _ in range(6):
+        control.edge()
+    expect("loads from an update after the DSP reset", len(control.loads) - loads_before, 0)
+    expect("auto_adopt after the DSP reset", control.ctrl["auto_adopt"], 1)
+    loads = run_round(control, update=OLD_SET)
+    if loads != [(3, OLD_SET)]:
+        raise AssertionError(f"auto round after the DSP reset: loads {loads}")
+
+
+def test_stages_flushed_in_reset():
+    # From power-up the mask holds the strobe low from the first reset edge on.
+    control = model.Adoption()
+    strobes = [control.edge(dsp_reset=1, apb_reset_seen=1) for _ in range(80)]
+    if strobes[0] is not None or any(strobe != 0 for strobe in strobes[1:]):
+        raise AssertionError(f"strobes in reset {strobes[:6]}")
+    strobes = [control.edge() for _ in range(10)]
+    if any(strobe != 0 for strobe in strobes):
+        raise AssertionError(f"strobes after reset {strobes}")
+    if control.auto_stages != [0, 0, 0] or control.tiles != model.IDENTITY_SET:
+        raise AssertionError(f"after reset: stages {control.auto_stages}, tiles {control.tiles}")
+
+    # an APB reset alone flushes them too
+    control = model.Adoption()
+    strobes = [control.edge(apb_reset_seen=1) for _ in range(80)]
+    if any(strobe != 0 for strobe in strobes[1:]) or control.auto_stages != [0, 0, 0]:
+        raise AssertionError(f"APB reset alone: strobes {strobes[:6]}, stages {control.auto_stages}")
+
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
