@@ -58,6 +58,55 @@ endef
 $(eval $(call release_source,1_1,1.1))
 $(eval $(call release_source,1_0,1.0,$(RELEASE_1_1_SOURCE)/checked))
 
+# Release 1.3: revision 1.2 of the function, rtl/ and tb/ with eco/rtl-1.3.patch
+# and eco/tb-1.3.patch put on. Its digests are written from the copy by
+# sources-1.3-digests once the patches are final.
+RELEASE_1_3_SOURCE ?= build/release-1.3/src
+RELEASE_1_3_PATCHES = eco/rtl-1.3.patch eco/tb-1.3.patch
+
+$(RELEASE_1_3_SOURCE)/inputs.sha256: $(RELEASE_1_3_PATCHES) eco/sources-1.3.sha256 stamp-always
+	@mkdir -p $(@D)
+	@set -o pipefail; digest=$$( { find rtl tb -type f | sort | xargs sha256sum; \
+		sha256sum $(RELEASE_1_3_PATCHES) eco/sources-1.3.sha256; } | sha256sum | cut -d' ' -f1) || exit 1; \
+	[ -f $@ ] && [ "$$(cat $@)" = "$$digest" ] || echo "$$digest" > $@
+
+$(RELEASE_1_3_SOURCE)/patched: $(RELEASE_1_3_SOURCE)/inputs.sha256
+	@echo "release 1.3 sources in $(RELEASE_1_3_SOURCE)"
+	@rm -rf $@ $(RELEASE_1_3_SOURCE)/checked $(RELEASE_1_3_SOURCE)/rtl $(RELEASE_1_3_SOURCE)/tb
+	@cp -R rtl tb $(RELEASE_1_3_SOURCE)/
+	@for file in $(RELEASE_1_3_PATCHES); do \
+		[ -s $$file ] || { echo "release 1.3: $$file is empty, nothing to put on"; continue; }; \
+		echo "release 1.3: put on $$file"; \
+		patch -d $(RELEASE_1_3_SOURCE) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$file \
+			|| { echo "release 1.3: $$file does not apply, $(RELEASE_1_3_SOURCE) is left incomplete"; exit 1; }; \
+	done
+	@touch $@
+
+$(RELEASE_1_3_SOURCE)/checked: $(RELEASE_1_3_SOURCE)/patched
+	@cd $(RELEASE_1_3_SOURCE) && sha256sum --check --quiet --strict $(CURDIR)/eco/sources-1.3.sha256 \
+		|| { echo "release 1.3: sources differ from eco/sources-1.3.sha256"; exit 1; }
+	@cd $(RELEASE_1_3_SOURCE) && diff <(find rtl tb -type f -not -name '*.rst' | sort) \
+		<(awk '{print $$2}' $(CURDIR)/eco/sources-1.3.sha256 | sort) \
+		|| { echo "release 1.3: the file list differs from eco/sources-1.3.sha256"; exit 1; }
+	@echo "release 1.3: $$(wc -l < eco/sources-1.3.sha256) files match eco/sources-1.3.sha256"
+	@set -o pipefail; digest=$$(cd $(RELEASE_1_3_SOURCE) && find rtl -type f | sort | xargs sha256sum \
+		| sha256sum | cut -d' ' -f1) || exit 1; \
+	[ -f $(RELEASE_1_3_SOURCE)/rtl.sha256 ] && [ "$$(cat $(RELEASE_1_3_SOURCE)/rtl.sha256)" = "$$digest" ] \
+		|| echo "$$digest" > $(RELEASE_1_3_SOURCE)/rtl.sha256
+	@touch $@
+
+$(RELEASE_1_3_SOURCE)/rtl.sha256: $(RELEASE_1_3_SOURCE)/checked ;
+
+# Write the digests of release 1.3's sources from the patched copy, by hand
+# after a change of either patch
+.PHONY: sources-1.3-digests
+sources-1.3-digests: $(RELEASE_1_3_SOURCE)/patched
+	cd $(RELEASE_1_3_SOURCE) && find rtl tb -type f -not -name '*.rst' | sort | xargs sha256sum > $(CURDIR)/eco/sources-1.3.sha256
+	@echo "eco/sources-1.3.sha256: $$(wc -l < eco/sources-1.3.sha256) files"
+
+.PHONY: release-1.3-source
+release-1.3-source: $(RELEASE_1_3_SOURCE)/checked
+
 .PHONY: release-1.0-source release-1.1-source release-sources since-1.1-patches
 release-1.1-source: $(RELEASE_1_1_SOURCE)/checked
 release-1.0-source: $(RELEASE_1_0_SOURCE)/checked
