@@ -119,6 +119,10 @@ top-1100: tile-1100 $(SYNTH_1100_TOP)
 
 views-1100: tile-1100 top-1100
 
+# Release 1.3: revision 1.2 of the function as a metal-only ECO on release
+# 1.2's routed top (tools/metal.mk)
+include tools/metal.mk
+
 # The 1.2 tile's placed netlist proved equal to the RTL, and its
 # constraints and taps before routing
 .PHONY: eqcheck-tile-1100 early-tile-1100
