@@ -7,7 +7,7 @@ corners, the clock and power plans, and the design's own hazards. A second
 reading of the plan added cases 8 to 13, and the review of release 1.3, which
 puts revision 1.2 into release 1.2's routed top as a metal-only change, added
 R13-1 to R13-5. The rest of revision 1.2 is covered by the bench tests
-``auto_adopt`` and ``auto_collisions`` and by the mutants in
+``auto_adopt`` and ``auto_resets`` and by the mutants in
 ``tests/mutants/auto_adopt``. Each row gives the failing case, its
 severity, the fix that the plan adopted (or the reason for none) and the
 testbench run or flow run that covers it. Bench runs are named by their

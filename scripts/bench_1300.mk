@@ -1,0 +1,11 @@
+# Release 1.3 bench
+
+# Run the bench on the 1.3 copy, whose digests are checked by
+# release-1.3-source, which these targets wait for.
+.PHONY: bench-1.3 check-auto-adopt-mutants
+bench-1.3: $(RELEASE_1_3_SOURCE)/checked
+	$(SIGNOFF) run signoff/assens_tx_metal.toml --only lock,design,bench --out build/signoff-bench-1.3
+
+# Require every automatic adoption mutant to fail a run of the 1.3 bench
+check-auto-adopt-mutants: $(RELEASE_1_3_SOURCE)/checked
+	@MUTANT_SOURCE=$(RELEASE_1_3_SOURCE) scripts/auto_adopt_mutants.sh
