@@ -121,9 +121,9 @@ names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB addresses are byte addresses of 32-bit registers, so the two lowest bits are ignored"
 
 # Targets of the ECO, set from the patch alone before its sign-off run:
-# 19 spare cells in 3 clusters, 38 nets whose pins change (19 new nets, 5
-# released nets routed again, among them the 3 tie nets, and 14 released
-# nets that gain a branch, among them 3 clock leaf nets), with 4 nets (10%)
+# 23 spare cells in 6 clusters, 51 nets whose pins change (23 new nets, 10
+# released nets routed again, among them the 6 tie nets, and 18 released
+# nets that gain a branch, among them 3 clock leaf nets), with 5 nets (10%)
 # to spare. No cell is added, removed, moved or resized.
 [[goal]]
 figure = "cells_added"
@@ -143,4 +143,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 42
+max = 56

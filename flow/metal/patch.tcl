@@ -18,6 +18,14 @@ set metal_patch {
   spare_0_3_10 {A1 ctrl_auto_adopt_read A2 net9664 B1 _09609_ B2 _09609_ Y apb_prdata_24_next}
 }
 
+# REVISION reads 0x00000102. Where a read of 0x02C loads the read data
+# (net9659 and _09266_ carry its complement), bit 0 falls and bit 1 rises.
+# Each D pin had an inverter, whose input with the load condition's
+# complement gives the XOR of the released D pin and the condition.
+lappend metal_patch \
+  spare_4_3_9  {A _09304_ B net9659 Y apb_prdata_0_next} \
+  spare_1_3_9  {A net11626 B _09266_ Y apb_prdata_1_next}
+
 # The round's flag, beside the command decode
 # capture_go = cmd_start & cmd_capture
 # next = ~(dsp_reset | apb_reset_seen) & (capture_go ? auto_adopt : round_auto)
@@ -35,10 +43,16 @@ lappend metal_patch \
   spare_1_3_12 {CLK clknet_leaf_30_dsp_clk D auto_load_0_next QN auto_load_0_n} \
   spare_1_3_1  {A auto_load_0_n Y auto_load_0}
 
+# Two spare buffers in the band above the tiles repeat the first stage on
+# its way to the adopt unit, which would reach it with a 0.66 ns edge.
+lappend metal_patch \
+  spare_2_2_2  {A auto_load_0 Y auto_load_0_repeated} \
+  spare_4_2_2  {A auto_load_0_repeated Y auto_load_0_late}
+
 # The second and third stages and the strobe, beside the adopt unit
 # coef_load = adopt strobe | auto_load[2] & ~adopt_mask
 lappend metal_patch \
-  spare_5_2_11 {CLK clknet_leaf_89_dsp_clk D auto_load_0 QN auto_load_1_n} \
+  spare_5_2_11 {CLK clknet_leaf_89_dsp_clk D auto_load_0_late QN auto_load_1_n} \
   spare_5_2_0  {A auto_load_1_n Y auto_load_1} \
   spare_5_2_12 {CLK clknet_leaf_89_dsp_clk D auto_load_1 QN auto_load_2_n} \
   spare_5_2_1  {A auto_load_2_n Y auto_load_2} \
@@ -46,6 +60,8 @@ lappend metal_patch \
 
 # Released pins that move to the patch's nets
 set metal_moves {
+  {u_control.u_apb_regs.apb_prdata[0]$_SDFFE_PP0P_} {D apb_prdata_0_next}
+  {u_control.u_apb_regs.apb_prdata[1]$_SDFFE_PP0P_} {D apb_prdata_1_next}
   {u_control.u_apb_regs.apb_prdata[24]$_SDFFE_PP0P_} {D apb_prdata_24_next}
   rebuffer6012 {A coef_load_strobe}
 }
