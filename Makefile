@@ -49,9 +49,11 @@ include tools/pnr_top.mk
 include scripts/checks_timing.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include scripts/bench_1300.mk
 include tools/eco.mk
 include scripts/eco_checks.mk
 include scripts/checks_1100.mk
+include scripts/checks_1300.mk
 
 # Model and vectors
 .PHONY: model cases

@@ -5,6 +5,16 @@ CHECKS_1100_TOP ?= build/top-1100
 CHECKS_1100_BUILD ?= build/checks-1100
 CHECKS_1100_HANDOFF ?= build/handoff-1.2
 
+# Release 1.3 runs the same checks on its top, with its own netlist,
+# constraints, bench and notes (scripts/checks_1300.mk)
+CHECKS_1100_TOP_SYNTH ?= build/assens_tx_1100/synth.v
+CHECKS_1100_TOP_FUNC_SDC ?= constraints/assens_tx_1100.func.sdc
+CHECKS_1100_TOP_SHIFT_SDC ?= constraints/assens_tx.shift.sdc
+CHECKS_1100_TOP_DESIGN ?= designs/assens_tx_1100.json
+CHECKS_1100_TOP_BENCH ?= tb
+CHECKS_1100_TOP_CHAINS ?= $(CHECKS_1100_TOP)/scan_chains.txt
+CHECKS_1100_NOTES ?= doc/integration-1.2.rst
+
 ifndef CHECKS_1100_RUN
 
 # Run the checks in a make of their own
@@ -61,20 +71,20 @@ TIMING_TILE_DIR = $(CHECKS_1100_TILE)/final
 TIMING_TOP_DIR = $(CHECKS_1100_TOP)/final
 TIMING_TILE_LIB_DIR = $(TIMING_TILE_DIR)
 TIMING_TILE_SYNTH = build/assens_tile_1100/synth.v
-TIMING_TOP_SYNTH = build/assens_tx_1100/synth.v
+TIMING_TOP_SYNTH = $(CHECKS_1100_TOP_SYNTH)
 CHECK_BUILD = $(CHECKS_1100_BUILD)/checks
 CHECK_TILE_NETLIST = $(TIMING_TILE_DIR)/assens_tile.v
 CHECK_TOP_NETLIST = $(TIMING_TOP_DIR)/assens_tx.v
 TILE_CHAINS = $(CHECKS_1100_TILE)/scan_chains.txt
-TOP_CHAINS = $(CHECKS_1100_TOP)/scan_chains.txt
+TOP_CHAINS = $(CHECKS_1100_TOP_CHAINS)
 CHECK_BENCH_DIR = tb
 CHECK_BENCH_READY =
 BAD_TIMING_BUILD = $(CHECKS_1100_BUILD)/timing-bad
 
 # Functional mode at 0.909 ns, shift mode as in release 1.0
 TIMING_TILE_SDC = constraints/assens_tile_1100.func.sdc
-TIMING_BLOCK_SDC = constraints/assens_tx_1100.func.sdc constraints/assens_tx.shift.sdc
-TIMING_ARRIVAL_SDC = constraints/assens_tx_1100.func.sdc
+TIMING_BLOCK_SDC = $(CHECKS_1100_TOP_FUNC_SDC) $(CHECKS_1100_TOP_SHIFT_SDC)
+TIMING_ARRIVAL_SDC = $(CHECKS_1100_TOP_FUNC_SDC)
 DSP_PERIOD_NS = 0.909
 
 export BAD_TIMING_BUILD DSP_PERIOD_NS
@@ -84,8 +94,9 @@ TILE_FINAL = $(TIMING_TILE_DIR)
 TOP_FINAL = $(TIMING_TOP_DIR)
 HANDOFF = $(CHECKS_1100_HANDOFF)
 HANDOFF_SDC_tile_func = constraints/assens_tile_1100.func.sdc
-HANDOFF_SDC_top_func = constraints/assens_tx_1100.func.sdc
-HANDOFF_NOTES = doc/integration-1.2.rst
+HANDOFF_SDC_top_func = $(CHECKS_1100_TOP_FUNC_SDC)
+HANDOFF_SDC_top_shift = $(CHECKS_1100_TOP_SHIFT_SDC)
+HANDOFF_NOTES = $(CHECKS_1100_NOTES)
 
 include scripts/checks_timing.mk
 include scripts/handoff.mk
@@ -112,13 +123,15 @@ check-layout-tile-placed:
 
 # Check the unknown state after reset on the RTL in rtl/ and both netlists
 check-xprop-1100:
-	$(call timing_require,designs/assens_tx_1100.json designs/assens_tile_1100.json $(CHECK_TOP_NETLIST) \
+	$(call timing_require,$(CHECKS_1100_TOP_DESIGN) designs/assens_tile_1100.json $(CHECK_TOP_NETLIST) \
 		$(CHECK_TILE_NETLIST) $(TILE_CHAINS),xprop)
 	@status=0; \
-	CHECK_WORK=$(CHECK_BUILD)/xprop-top-rtl XPROP_DESIGN=designs/assens_tx_1100.json scripts/xprop_check.sh top rtl || status=1; \
+	CHECK_WORK=$(CHECK_BUILD)/xprop-top-rtl XPROP_DESIGN=$(CHECKS_1100_TOP_DESIGN) BENCH_DIR=$(CHECKS_1100_TOP_BENCH) \
+		scripts/xprop_check.sh top rtl || status=1; \
 	CHECK_WORK=$(CHECK_BUILD)/xprop-tile-rtl XPROP_DESIGN=designs/assens_tile_1100.json scripts/xprop_check.sh tile rtl || status=1; \
 	CHECK_WORK=$(CHECK_BUILD)/xprop-tile-netlist scripts/xprop_check.sh tile $(CHECK_TILE_NETLIST) || status=1; \
-	CHECK_WORK=$(CHECK_BUILD)/xprop-top-netlist scripts/xprop_check.sh top $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
+	CHECK_WORK=$(CHECK_BUILD)/xprop-top-netlist BENCH_DIR=$(CHECKS_1100_TOP_BENCH) \
+		scripts/xprop_check.sh top $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
 		|| status=1; \
 	exit $$status
 
