@@ -65,19 +65,34 @@ def main():
         name = name_of(entry)
         if name in kinds:
             wiring[name] = wiring_lines(entry)
-    missing = [name for name in kinds if not wiring.get(name)]
+    first, end = sections(patched, "NETS")
+    pin_counts = {}
+    for entry in entries(patched[first + 1:end]):
+        name = name_of(entry)
+        if name in kinds:
+            head = "".join(entry).split("+ ")[0]
+            pin_counts[name] = len(re.findall(r"\(\s*\S+\s+\S+\s*\)", head))
+
+    # A released net left with its driver alone needs no wiring
+    single = [name for name in kinds if pin_counts.get(name, 0) < 2]
+    missing = [name for name in kinds if not wiring.get(name) and name not in single]
     if missing:
         raise SystemExit(f"splice: the routed DEF has no wiring for {missing}")
     used = {token for lines in wiring.values() for line in lines for token in line.split()}
     new_vias = [line for line in routed_vias if re.match(r"\s*-\s+(\S+)", line).group(1) in used - set(known)]
 
-    first, end = sections(patched, "NETS")
     output = []
     spliced = 0
     for entry in entries(patched[first + 1:end]):
         name = name_of(entry)
         if name not in kinds:
             output.extend(entry)
+            continue
+        if name in single:
+            if wiring_lines(entry) or wiring.get(name):
+                raise SystemExit(f"splice: {name} has one pin but wiring")
+            output.extend(entry)
+            spliced += 1
             continue
         ndr = any("+ NONDEFAULTRULE" in line for line in entry)
         lines = list(wiring[name])
@@ -108,7 +123,8 @@ def main():
         stream.writelines(patched[via_end:first + 1])
         stream.writelines(output)
         stream.writelines(patched[end:])
-    print(f"splice: {spliced} nets take their routed wiring, {len(new_vias)} new via definitions")
+    print(f"splice: {spliced - len(single)} nets take their routed wiring, {len(single)} are left with one pin, "
+          f"{len(new_vias)} new via definitions")
 
 
 if __name__ == "__main__":
