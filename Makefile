@@ -277,6 +277,21 @@ $(FIGURES)/assens_tx_1100.png: $(call content,$(TOP_1100)/final/assens_tx.def $(
 .PHONY: picture-1100
 picture-1100: $(FIGURES)/assens_tile_1100.png $(FIGURES)/assens_tx_1100.png
 
+# Release 1.3's top with the spares that the ECO uses in red and its new
+# wires in blue, over release 1.2's placement
+$(FIGURES)/assens_tx_metal.png: $(call content,$(METAL_FINAL)/assens_tx.def $(TOP_1100)/final/assens_tx.def \
+		$(METAL_BUILD)/reports/metal_nets.txt $(METAL_BUILD)/reports/metal_cells.txt $(TILE_1100)/final/assens_tile.lef \
+		flow/common/picture.py)
+	awk 'NR > 1 {print $$1}' $(METAL_BUILD)/reports/metal_nets.txt > $(METAL_BUILD)/reports/metal_net_names.txt
+	awk '{print $$1}' $(METAL_BUILD)/reports/metal_cells.txt > $(METAL_BUILD)/reports/metal_spares_used.txt
+	$(PICTURE) layout --level top --scale 0.21 --columns 4 --lef $(CELL_LEFS) $(BLOCK_LEFS_1100) \
+		--mark $(METAL_BUILD)/reports/metal_spares_used.txt --mark-label "spare cells used" --mark-size 7 \
+		--new-wires $(METAL_BUILD)/reports/metal_net_names.txt --base $(TOP_1100)/final/assens_tx.def \
+		--caption "release 1.3, the metal-only ECO on release 1.2's top" $(METAL_FINAL)/assens_tx.def $@
+
+.PHONY: picture-metal
+picture-metal: $(FIGURES)/assens_tx_metal.png
+
 .PHONY: picture tile-picture top-picture eco-picture
 eco-picture: $(FIGURES)/assens_tx_eco.png
 picture: $(PICTURES)

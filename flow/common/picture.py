@@ -497,6 +497,31 @@ def layout_picture(args):
               f"99th percentile {np.percentile(occupancy, 99):.2f}", flush=True)
         rgb = shade_routes(rgb, occupancy, max(1, int(round(args.blur / scale))))
         entries.append(("scale", f"wire, share of {layers[0]}-{layers[-1]} tracks", ("0", "100%", wire_shade)))
+    if args.new_wires:
+        if not args.base:
+            sys.exit("--new-wires needs --base")
+        names = set(open(args.new_wires).read().split())
+        added = new_wire_segments(args.def_file, args.base, names)
+        if not added:
+            sys.exit(f"no net of {args.new_wires} has a wire that {args.base} lacks")
+        colour = np.array(hex_colour("#0050e0"), float)
+        height, width = rgb.shape[:2]
+        for x0, y0, x1, y1 in added:
+            column0, column1 = sorted((int((x0 - die[0]) / scale), int((x1 - die[0]) / scale)))
+            row0, row1 = sorted((int((y0 - die[1]) / scale), int((y1 - die[1]) / scale)))
+            rgb[max(row0 - 1, 0):min(row1 + 2, height), max(column0 - 1, 0):min(column1 + 2, width)] = colour
+        length = sum(abs(x1 - x0) + abs(y1 - y0) for x0, y0, x1, y1 in added)
+        print(f"new wires: {len(added)} pieces, {length:.1f} um", flush=True)
+        entries.append(("swatch", f"{args.new_wires_label} {length:,.0f} um", tuple(int(value) for value in colour)))
+    if args.mark and args.mark_size:
+        colour = np.array(hex_colour("#e00000"), float)
+        height, width = rgb.shape[:2]
+        reach = args.mark_size // 2
+        for cell, flag in zip(cells, marked):
+            if flag:
+                column = int(((cell["box"][0] + cell["box"][2]) / 2 - die[0]) / scale)
+                row = int(((cell["box"][1] + cell["box"][3]) / 2 - die[1]) / scale)
+                rgb[max(row - reach, 0):min(row + reach + 1, height), max(column - reach, 0):min(column + reach + 1, width)] = colour
     if args.caption:
         entries.append(("text", f"{args.caption}, {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um", None))
 
@@ -506,6 +531,32 @@ def layout_picture(args):
     draw_blocks(canvas, level, blocks, args.text)
     draw_legend(canvas, entries, origin, columns, column_width, args.text)
     canvas.save(args.out)
+
+
+def net_segments(file_name, names):
+    """Wire pieces of the named nets, by net, in um."""
+    text = open(file_name).read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    found = {}
+    for match in re.finditer(r"-\s+(\S+)\s(.*?);", section(text, "NETS"), re.S):
+        name = unescape(match.group(1))
+        if name not in names:
+            continue
+        pieces = set()
+        for layer, x0, y0, x1, y1 in re.findall(
+                r"(?:ROUTED|NEW)\s+(\w+)\s+(?:TAPER\s+)?\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s*\(\s*(\S+)\s+(\S+)[^)]*\)",
+                match.group(2)):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            pieces.add((layer, float(x0) / units, float(y0) / units, float(x1) / units, float(y1) / units))
+        found[name] = pieces
+    return found
+
+
+def new_wire_segments(file_name, base_name, names):
+    now = net_segments(file_name, names)
+    before = net_segments(base_name, names)
+    return [piece[1:] for name, pieces in now.items() for piece in sorted(pieces - before.get(name, set()))]
 
 
 def read_pitches(files):
@@ -771,6 +822,10 @@ def main():
     layout.add_argument("--caption", default="")
     layout.add_argument("--mark", help="file of instance names to draw in red")
     layout.add_argument("--mark-label", default="marked cells")
+    layout.add_argument("--mark-size", type=int, default=0, help="draw each marked cell as a square of at least so many pixels")
+    layout.add_argument("--new-wires", help="file of net names whose wires that --base lacks are drawn in blue")
+    layout.add_argument("--base", help="DEF of the layout that the change started from")
+    layout.add_argument("--new-wires-label", default="new wires")
     layout.add_argument("def_file")
     layout.add_argument("out")
     congestion = commands.add_parser("congestion", help="global route usage over capacity, with blocks")

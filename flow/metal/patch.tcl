@@ -44,10 +44,12 @@ lappend metal_patch \
   spare_1_3_1  {A auto_load_0_n Y auto_load_0}
 
 # Two spare buffers in the band above the tiles repeat the first stage on
-# its way to the adopt unit, which would reach it with a 0.66 ns edge.
+# its way to the adopt unit, which would reach it with a 0.66 ns edge. The
+# tie net of the cluster between them, spare_4_2, reaches M5, so the second
+# buffer is taken from spare_3_2.
 lappend metal_patch \
   spare_2_2_2  {A auto_load_0 Y auto_load_0_repeated} \
-  spare_4_2_2  {A auto_load_0_repeated Y auto_load_0_late}
+  spare_3_2_2  {A auto_load_0_repeated Y auto_load_0_late}
 
 # The second and third stages and the strobe, beside the adopt unit
 # coef_load = adopt strobe | auto_load[2] & ~adopt_mask
