@@ -300,15 +300,16 @@ top-picture: $(FIGURES)/assens_tx_placed.png
 
 # Full sign-off of every configuration and the project's own checks: release
 # 1.0, release 1.1 (the ECO on 1.0's routed top), release 1.2 (both levels
-# at 0.909 ns), and the source checks of rtl/ and tb/. The final DEFs of all
-# three releases must keep the digests of their release runs.
+# at 0.909 ns), release 1.3 (the metal-only ECO on 1.2's routed top), and
+# the source checks of rtl/ and tb/. The final DEFs of all four releases
+# must keep the digests of their release runs.
 SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS ?= 3
 OWN_CHECKS = check-scan-tile check-scan-top check-xprop check-sync check-status-bound-bad check-revision-mutants \
 	check-xprop-sources check-flat-timing check-views \
 	check-clock check-cells check-timing-bad check-utilization check-layout-top check-block-views check-handoff
 
-.PHONY: signoff views check-release-1.0 check-release-1.1 check-release-1.2
+.PHONY: signoff views check-release-1.0 check-release-1.1 check-release-1.2 check-release-1.3
 views: tile-final tile-views top-final top-views
 
 check-release-1.0: tile-final top-final
@@ -323,8 +324,12 @@ check-release-1.2: views-1100
 	@echo "release 1.2 databases against the digests of the release-1.2 run"
 	@sha256sum -c eco/release-1.2.sha256
 
+check-release-1.3: metal-final
+	@echo "release 1.3 database against the digest of the release-1.3 run"
+	@sha256sum -c eco/release-1.3.sha256
+
 .PHONY: check-releases
-check-releases: check-release-1.0 check-release-1.1 check-release-1.2
+check-releases: check-release-1.0 check-release-1.1 check-release-1.2 check-release-1.3
 
 # Each configuration runs in the background with its own log. The tops
 # read their tiles' runs, so both tiles go first, then the tops, the
@@ -334,9 +339,9 @@ SIGNOFF_LOGS = build/logs
 signoff_background = ( $(SIGNOFF) run signoff/$(1).toml $(2) > $(SIGNOFF_LOGS)/signoff-$(1).log 2>&1; \
 	echo $$? > $(SIGNOFF_LOGS)/signoff-$(1).status ) &
 
-signoff: views eco-final eco-views views-1100
+signoff: views eco-final eco-views views-1100 metal-final metal-views
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
-	for release in 1.0 1.1 1.2; do \
+	for release in 1.0 1.1 1.2 1.3; do \
 		$(MAKE) --no-print-directory check-release-$$release || { echo "signoff: check-release-$$release failed"; status=1; }; \
 	done; \
 	$(call signoff_background,assens_tile,-j $(SIGNOFF_JOBS)) \
@@ -345,14 +350,15 @@ signoff: views eco-final eco-views views-1100
 	$(call signoff_background,assens_tx,-j $(TOP_SIGNOFF_JOBS)) \
 	$(call signoff_background,assens_tx_eco,-j $(TOP_SIGNOFF_JOBS)) \
 	$(call signoff_background,assens_tx_1100,-j $(TOP_SIGNOFF_JOBS)) \
+	$(call signoff_background,assens_tx_metal,-j $(TOP_SIGNOFF_JOBS)) \
 	$(call signoff_background,assens_tx_sources,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage \
 		-j $(TOP_SIGNOFF_JOBS) --out build/signoff/assens_tx_sources) \
-	( checks=0; for check in $(OWN_CHECKS) eco-checks checks-1100; do \
+	( checks=0; for check in $(OWN_CHECKS) eco-checks checks-1100 checks-1300 check-auto-adopt-mutants; do \
 		echo "make $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; checks=1; }; \
 	done > $(SIGNOFF_LOGS)/own-checks.log 2>&1; echo $$checks > $(SIGNOFF_LOGS)/own-checks.status ) & \
 	wait; \
-	for name in signoff-assens_tile signoff-assens_tile_1100 signoff-assens_tx signoff-assens_tx_eco signoff-assens_tx_1100 \
+	for name in signoff-assens_tile signoff-assens_tile_1100 signoff-assens_tx signoff-assens_tx_eco signoff-assens_tx_1100 signoff-assens_tx_metal \
 			signoff-assens_tx_sources own-checks; do \
 		echo "== $$name, log in $(SIGNOFF_LOGS)/$$name.log"; cat $(SIGNOFF_LOGS)/$$name.log; \
 		[ "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 ] || { echo "signoff: $$name failed"; status=1; }; \
@@ -365,10 +371,11 @@ handoff: handoff-1.1 handoff-1.2
 # Continuous integration
 .PHONY: ci
 ci: model bench bench-releases check-sync check-sync-bad check-status-bound-bad check-revision-mutants check-xprop-sources check-xprop-revision-bad tile-place eqcheck-tile eqcheck-tile-fault early check-layout \
-	tile-place-1100 eqcheck-tile-1100 early-tile-1100 check-layout-tile-1100
+	tile-place-1100 eqcheck-tile-1100 early-tile-1100 check-layout-tile-1100 bench-1.3 check-auto-adopt-mutants
 
 .PHONY: help
 help:
 	@echo "make model | cases | bench | check-sync | check-revision-mutants | synth | tile-place | top-place | views | eqcheck-tile | early | check-layout | ci | signoff | handoff | picture"
 	@echo "release 1.0: make release-1.0-source | bench-1.0 | check-release-1.0"
 	@echo "release 1.1: make release-1.1-source | bench-1.1 | eco-synth | eco-patch | eco-final | eco-views | eco-checks | handoff-1.1 | check-release-1.1"
+	@echo "release 1.3: make release-1.3-source | bench-1.3 | check-auto-adopt-mutants | metal-synth | metal-final | metal-views | metal-report | checks-1300 | handoff-1.3 | picture-metal | check-release-1.3"

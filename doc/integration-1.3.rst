@@ -71,10 +71,14 @@ change with the new bit.
 Constraints
 -----------
 
-Release 1.3 has functional and shift constraints of its own, which add the
-spare flops that now hold ``CTRL.auto_adopt`` and the round's flag to the
-bound on data held across the clock domains. The spares keep their instance
-names, and release 1.2's constraints stay as released.
+Release 1.3 has functional and shift constraints of its own
+(``constraints/assens_tx_metal.func.sdc`` and ``.shift.sdc``). They are
+release 1.2's with one more register in the bound on data held across the
+clock domains: ``spare_0_3_11``, the spare flop that now holds
+``CTRL.auto_adopt``. The round's flag is in the ``dsp_clk`` domain and needs
+no exception. The spares keep their instance names, and release 1.2's
+constraints stay as released. The hand-off folder's constraints are
+resolved from these files.
 
 Scan
 ----
@@ -88,5 +92,21 @@ length covers.
 Spare cells
 -----------
 
-The map of the spares that release 1.3 uses and of those that remain for a
-later change is in the record of release 1.3.
+The change uses 23 of the top's 252 spare cells, in 6 of its 18 clusters,
+and no spare of the tiles:
+
+=============== ============== ====== ============================================================
+Cluster         Place          Used   Function
+=============== ============== ====== ============================================================
+``spare_0_3``   x 12, y 111    6      ``CTRL.auto_adopt`` and its read-back at bit 24
+``spare_1_3``   x 32, y 111    9      the round's flag, the first load stage, ``REVISION`` bit 1
+``spare_4_3``   x 126, y 111   1      ``REVISION`` bit 0
+``spare_2_2``   x 66, y 82     1      repeater of the first load stage
+``spare_3_2``   x 92, y 82     1      repeater of the first load stage
+``spare_5_2``   x 136, y 82    5      the second and third load stages and the strobe
+=============== ============== ====== ============================================================
+
+Places are the clusters' middles in um. The hand-off folder's
+``assens_tx/spares.txt`` lists every spare with its place, and gives the
+connections of each used one. The other 229 stay tied low for a later
+change, 12 clusters of them untouched.
