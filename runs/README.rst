@@ -364,3 +364,39 @@ The record of each run is in the file named in the last column.
      - 0
      - tile 2,072.4, top 3,570.8
      - ``grade-1100.rst``
+   * - top, release 1.3, nine trial routes of the patch
+     - routing copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 to 15 between nets, besides the held wiring's
+     - n/a
+     - ``metal-1.3.rst``
+   * - top, release 1.3, first sign-off run
+     - sign-off
+     - +54.5 (flow)
+     - 0
+     - +8.2 (flow)
+     - n/a
+     - 0
+     - 3,570.8 and 19 spares
+     - ``metal-1.3.rst``
+   * - top, release 1.3, second sign-off run
+     - sign-off
+     - +54.5 (flow)
+     - 0
+     - +8.2 (flow)
+     - n/a
+     - 0
+     - 3,570.8 and 23 spares
+     - ``metal-1.3.rst``
+   * - top, release 1.3, third sign-off run
+     - sign-off
+     - see the record
+     - 0
+     - see the record
+     - n/a
+     - 0
+     - 3,570.8 and 23 spares
+     - ``metal-1.3.rst``
