@@ -136,7 +136,8 @@ Run                         Result
 ``build/signoff-metal-2``   frozen failed on V4 and M5: ``spare_4_2_tie_net`` lost a VIA45; stopped
 ``build/signoff-metal-3``   30 checks pass; record failed, since ``runs/signoff.csv`` had no row for the
                             configuration
-``build/signoff-metal-4``   the same layout with ``--record``: SIGNOFF PASS, 31 checks
+``build/signoff-metal-4``   the same layout with ``--record``: SIGNOFF PASS, 30 checks passed (record is not
+                            judged in the run that writes its rows into ``runs/signoff.csv``)
 =========================== =====================================================================================
 
 The third and fourth runs found setup +63.8 ps at SS and hold +7.3 ps at

@@ -77,3 +77,20 @@ assens_tx_eco,setup_slack_ns,0.061175
 assens_tx_eco,synth_cells,15016
 assens_tx_eco,timed_endpoints,26160
 assens_tx_eco,wire_length_um,444477
+assens_tx_metal,bench_adopt_cycles,0
+assens_tx_metal,bench_auto_adopt_cycles,3
+assens_tx_metal,bench_dac_samples_per_cycle,16
+assens_tx_metal,bench_update_cycles,8131
+assens_tx_metal,cell_area_um2,3570.76
+assens_tx_metal,core_area_um2,40850.1
+assens_tx_metal,die_area_um2,40850.1
+assens_tx_metal,excepted_endpoints,2780
+assens_tx_metal,exceptions,26
+assens_tx_metal,hold_slack_ns,0.007268
+assens_tx_metal,max_delays_ns,1.909
+assens_tx_metal,period_ns,0.909
+assens_tx_metal,power_mw,158.675
+assens_tx_metal,setup_slack_ns,0.06383
+assens_tx_metal,synth_cells,14867
+assens_tx_metal,timed_endpoints,26170
+assens_tx_metal,wire_length_um,422833
