@@ -14,6 +14,7 @@ CHECKS_1100_TOP_DESIGN ?= designs/assens_tx_1100.json
 CHECKS_1100_TOP_BENCH ?= tb
 CHECKS_1100_TOP_CHAINS ?= $(CHECKS_1100_TOP)/scan_chains.txt
 CHECKS_1100_NOTES ?= doc/integration-1.2.rst
+CHECKS_1100_HANDOFF_EXTRA ?=
 
 ifndef CHECKS_1100_RUN
 
@@ -97,6 +98,7 @@ HANDOFF_SDC_tile_func = constraints/assens_tile_1100.func.sdc
 HANDOFF_SDC_top_func = $(CHECKS_1100_TOP_FUNC_SDC)
 HANDOFF_SDC_top_shift = $(CHECKS_1100_TOP_SHIFT_SDC)
 HANDOFF_NOTES = $(CHECKS_1100_NOTES)
+HANDOFF_EXTRA = $(CHECKS_1100_HANDOFF_EXTRA)
 
 include scripts/checks_timing.mk
 include scripts/handoff.mk

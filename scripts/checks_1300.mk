@@ -10,26 +10,25 @@ CHECKS_1300_MAKE = $(MAKE) --no-print-directory -f scripts/checks_1100.mk CHECKS
 	CHECKS_1100_TOP_SYNTH=build/assens_tx_metal/synth.v CHECKS_1100_TOP_DESIGN=designs/assens_tx_metal.json \
 	CHECKS_1100_TOP_FUNC_SDC=constraints/assens_tx_metal.func.sdc CHECKS_1100_TOP_SHIFT_SDC=constraints/assens_tx_metal.shift.sdc \
 	CHECKS_1100_TOP_BENCH=build/release-1.3/src/tb CHECKS_1100_TOP_CHAINS=build/top-1100/scan_chains.txt \
-	CHECKS_1100_NOTES=doc/integration-1.3.rst
+	CHECKS_1100_NOTES=doc/integration-1.3.rst CHECKS_1100_HANDOFF_EXTRA=$(SPARE_MAP_1300)
+SPARE_MAP_1300 = build/handoff-1.3/assens_tx/spares.txt
 
 .PHONY: checks-1300 handoff-1.3
-checks-1300: build/release-1.3/src/checked
+checks-1300: build/release-1.3/src/checked $(SPARE_MAP_1300)
 	@failed=; \
 	for check in $(CHECKS_1300); do \
 		echo "make $$check on build/tile-1100/final and build/metal/top/final"; \
 		$(CHECKS_1300_MAKE) $$check || { echo "checks-1300: $$check failed"; failed="$$failed $$check"; }; \
 	done; \
-	$(MAKE) --no-print-directory build/handoff-1.3/assens_tx/spares.txt || failed="$$failed spare-map"; \
 	if [ -n "$$failed" ]; then echo "checks-1300 failed:$$failed"; exit 1; fi; \
 	echo "checks-1300 passed"
 
-handoff-1.3:
+handoff-1.3: $(SPARE_MAP_1300)
 	@$(CHECKS_1300_MAKE) handoff
-	@$(MAKE) --no-print-directory build/handoff-1.3/assens_tx/spares.txt
 
 # Spare map of release 1.3: every spare cell of the top with its place, and
 # the patch's connections for those in use
-build/handoff-1.3/assens_tx/spares.txt: build/top-1100/reports/spares.txt build/metal/top/reports/metal_cells.txt
+$(SPARE_MAP_1300): build/top-1100/reports/spares.txt build/metal/top/reports/metal_cells.txt
 	@mkdir -p $(@D)
 	@awk 'NR == FNR {used[$$1] = $$0; next} \
 		FNR == 1 {printf "%-14s %-22s %9s %9s  %s\n", "instance", "master", "x_um", "y_um", "use"; next} \

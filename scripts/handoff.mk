@@ -13,6 +13,7 @@ HANDOFF_SDC_tile_shift ?= constraints/assens_tile.shift.sdc
 HANDOFF_SDC_top_func ?= constraints/assens_tx.func.sdc
 HANDOFF_SDC_top_shift ?= constraints/assens_tx.shift.sdc
 HANDOFF_NOTES ?=
+HANDOFF_EXTRA ?=
 
 # Constraints, resolved at each mode and corner
 # The committed constraints take the port budgets' clock edge from the
@@ -65,7 +66,7 @@ $(HANDOFF_TOP_VIEWS): $(HANDOFF_TOP)/%: $(TOP_FINAL)/%
 	cp $< $@
 
 HANDOFF_FILES = $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_SDC) $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP_SDC) $(HANDOFF_INNER_SDC) \
-	$(if $(HANDOFF_NOTES),$(HANDOFF)/$(notdir $(HANDOFF_NOTES)))
+	$(if $(HANDOFF_NOTES),$(HANDOFF)/$(notdir $(HANDOFF_NOTES))) $(HANDOFF_EXTRA)
 
 ifneq ($(HANDOFF_NOTES),)
 $(HANDOFF)/$(notdir $(HANDOFF_NOTES)): $(HANDOFF_NOTES)
