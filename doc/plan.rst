@@ -577,6 +577,14 @@ used spare flops in the bound on held data, because the spares keep their
 instance names and the released constraints stay as they are (Design
 review, R13-2).
 
+The patch takes 23 of the top's 252 spares in 6 clusters: 5 flops, 5
+inverters, 4 NOR2, 2 AOI22, 3 AO22, 2 XOR2 (the two ``REVISION`` bits, which
+are logic of the read mux) and 2 buffers that repeat the 130 um wire from
+the first load stage to the adopt unit. It changes the pins of 51 nets,
+which are routed on M2 to M4 while every other wire is held, so V4 and the
+layers above stay as released. The record of release 1.3 lists the cells
+and their connections.
+
 Risks
 -----
 
