@@ -339,7 +339,7 @@ SIGNOFF_LOGS = build/logs
 signoff_background = ( $(SIGNOFF) run signoff/$(1).toml $(2) > $(SIGNOFF_LOGS)/signoff-$(1).log 2>&1; \
 	echo $$? > $(SIGNOFF_LOGS)/signoff-$(1).status ) &
 
-signoff: views eco-final eco-views views-1100 metal-final metal-views
+signoff: views eco-final eco-views views-1100 metal-synth metal-final metal-views
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
 	for release in 1.0 1.1 1.2 1.3; do \
 		$(MAKE) --no-print-directory check-release-$$release || { echo "signoff: check-release-$$release failed"; status=1; }; \
