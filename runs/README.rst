@@ -391,12 +391,21 @@ The record of each run is in the file named in the last column.
      - 0
      - 3,570.8 and 23 spares
      - ``metal-1.3.rst``
-   * - top, release 1.3, third sign-off run
+   * - top, release 1.3, third and fourth sign-off runs
      - sign-off
-     - see the record
+     - +63.8
      - 0
-     - see the record
+     - +7.3
      - n/a
      - 0
      - 3,570.8 and 23 spares
      - ``metal-1.3.rst``
+   * - all levels, rehearsal of make signoff from a clean clone of bf42041
+     - sign-off
+     - as above
+     - 0
+     - as above
+     - n/a
+     - 0
+     - n/a
+     - README, open items
