@@ -187,7 +187,7 @@ check-xprop-sources:
 # bench, and the clean sources must pass every run
 .PHONY: check-revision-mutants check-xprop-revision-bad
 check-revision-mutants:
-	@scripts/revision_mutants.sh
+	@scripts/bench_mutants.sh
 
 # The unknown-state check of the top's RTL with an unknown bit in the REVISION
 # read and with a wrong REVISION value, each of which must fail

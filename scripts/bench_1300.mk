@@ -8,4 +8,6 @@ bench-1.3: $(RELEASE_1_3_SOURCE)/checked
 
 # Require every automatic adoption mutant to fail a run of the 1.3 bench
 check-auto-adopt-mutants: $(RELEASE_1_3_SOURCE)/checked
-	@MUTANT_SOURCE=$(RELEASE_1_3_SOURCE) scripts/auto_adopt_mutants.sh
+	@CHECK_WORK=build/checks/auto-adopt-mutants MUTANT_DESIGN=designs/assens_tx_metal.json \
+		MUTANT_PATCHES=tests/mutants/auto_adopt MUTANT_SOURCE=$(RELEASE_1_3_SOURCE) DSP_PERIOD_NS=0.909 \
+		MUTANT_NAMED= scripts/bench_mutants.sh

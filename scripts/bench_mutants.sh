@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# REVISION mutants on the top bench
+# Mutants on the top bench: the REVISION mutants on rtl/ by default, or those
+# of another source copy (release 1.3's automatic adoption) by its settings
 
 set -u
 work=${CHECK_WORK:-build/checks/revision-mutants}
@@ -7,6 +8,10 @@ design_file=${MUTANT_DESIGN:-designs/assens_tx_sources.json}
 patch_dir=${MUTANT_PATCHES:-tests/mutants/revision}
 jobs=${MUTANT_JOBS:-4}
 period=${DSP_PERIOD_NS:-1.0}
+source_dir=${MUTANT_SOURCE:-.}
+# A kill whose first failure line matches this counts as named in the summary
+named_pattern=${MUTANT_NAMED-revision|0x02c}
+named_text=${MUTANT_NAMED_TEXT:-first on a REVISION access}
 source "$(dirname "$0")/bench.sh"
 
 # Keep every job on the same few CPUs. The simulator starts more threads than
@@ -33,10 +38,13 @@ for patch in "${patches[@]}"; do
   [ -f "$patch" ] || fail "missing $patch"
 done
 
+[ -d "$source_dir/rtl" ] || fail "no $source_dir/rtl"
+
 rm -rf "$work"
 mkdir -p "$work"
 
-# Read the sources and runs of the top bench
+# Read the sources and runs of the top bench, with the RTL taken relative to
+# the source copy
 mapfile -t sources < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" \
   "$design_file") || fail "no file list in $design_file"
 mapfile -t bench_files < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['files']))" \
@@ -44,10 +52,13 @@ mapfile -t bench_files < <(python3 -c "import json, sys; print('\n'.join(json.lo
 mapfile -t runs < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" \
   "$design_file") || fail "no runs in $design_file"
 [ "${#runs[@]}" -gt 0 ] || fail "no runs in $design_file"
+prefix=
+[ "$source_dir" = . ] || prefix="${source_dir%/}/"
+relative=()
 for source_file in "${sources[@]}"; do
   case "$source_file" in
-    rtl/*) ;;
-    *) fail "$source_file lies outside rtl/" ;;
+    "${prefix}"rtl/*) relative+=("${source_file#"$prefix"}") ;;
+    *) fail "$source_file lies outside ${prefix}rtl/" ;;
   esac
 done
 write_cell_models "${sources[@]}"
@@ -55,7 +66,7 @@ write_cell_models "${sources[@]}"
 # Write the file list of one copy of rtl/
 file_list() {
   printf '%s\n' "$work/cells.v"
-  printf "$1/%s\n" "${sources[@]}"
+  printf "$1/%s\n" "${relative[@]}"
   printf '%s\n' "${bench_files[@]}"
 }
 
@@ -87,22 +98,23 @@ run_unit() {
   echo "mutants: $name done in $((SECONDS - start)) s"
 }
 
-# Patch a copy of rtl/ for each mutant. A patch that does not apply stops the check.
+# Patch a copy of the source copy's rtl/ for each mutant. A patch that does
+# not apply stops the check.
 names=()
 for patch in "${patches[@]}"; do
   name=$(basename "$patch" .patch)
   mkdir -p "$work/$name/src"
-  cp -r rtl "$work/$name/src/"
+  cp -r "$source_dir/rtl" "$work/$name/src/"
   if ! patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d "$work/$name/src" < "$patch" > "$work/$name/patch.log" 2>&1; then
     cat "$work/$name/patch.log"
-    fail "$patch does not apply to rtl/"
+    fail "$patch does not apply to ${prefix}rtl/"
   fi
-  if diff -r -q rtl "$work/$name/src/rtl" > /dev/null; then
+  if diff -r -q "$source_dir/rtl" "$work/$name/src/rtl" > /dev/null; then
     fail "$patch changes nothing"
   fi
   names+=("$name")
 done
-echo "mutants: ${#names[@]} mutants from $patch_dir, ${#runs[@]} runs of $design_file, dsp_clk ${period} ns, $jobs jobs on CPUs ${cpus}, logs in $work"
+echo "mutants: ${#names[@]} mutants from $patch_dir on ${prefix}rtl/, ${#runs[@]} runs of $design_file, dsp_clk ${period} ns, $jobs jobs on CPUs ${cpus}, logs in $work"
 
 # Queue the clean runs one by one, then the mutants
 units=()
@@ -118,7 +130,7 @@ for unit in "${units[@]}"; do
   done
   if [[ $unit == clean_* ]]; then
     mkdir -p "$work/$unit"
-    run_unit "$unit" . "${unit#clean_}" "${unit#clean_}" &
+    run_unit "$unit" "$source_dir" "${unit#clean_}" "${unit#clean_}" &
   else
     run_unit "$unit" "$work/$unit/src" 0 $((${#runs[@]} - 1)) &
   fi
@@ -158,7 +170,7 @@ for name in "${names[@]}"; do
     killed=$((killed + 1))
     first=$(grep -l "^fail" "$work/$name"/result_* | sed -E 's/.*result_//' | sort -n | head -n 1)
     line=$(sed 's/^fail //' "$work/$name/result_$first")
-    echo "$line" | grep -q -i -E 'revision|0x02c' && named=$((named + 1))
+    [ -n "$named_pattern" ] && echo "$line" | grep -q -i -E "$named_pattern" && named=$((named + 1))
     printf 'mutants: %-26s killed by %d of %d runs, first %s: %s\n' "$name" "$failed" "$taken" "${runs[$first]}" "$line"
   else
     survivors+=("$name")
@@ -166,7 +178,9 @@ for name in "${names[@]}"; do
   fi
 done
 
-summary="${#names[@]} mutants, $killed killed ($named first on a REVISION access), ${#survivors[@]} survived, ${#errors[@]} errors, clean sources on ${#runs[@]} runs, ${elapsed} s"
+named_note=
+[ -n "$named_pattern" ] && named_note=" ($named $named_text)"
+summary="${#names[@]} mutants, $killed killed$named_note, ${#survivors[@]} survived, ${#errors[@]} errors, clean sources on ${#runs[@]} runs, ${elapsed} s"
 if [ "${#survivors[@]}" -gt 0 ] || [ "${#errors[@]}" -gt 0 ]; then
   status=1
 fi
