@@ -15,6 +15,8 @@ CHECKS_1100_TOP_BENCH ?= tb
 CHECKS_1100_TOP_CHAINS ?= $(CHECKS_1100_TOP)/scan_chains.txt
 CHECKS_1100_NOTES ?= doc/integration-1.2.rst
 CHECKS_1100_HANDOFF_EXTRA ?=
+# The name that the loop of checks-1100 reports under
+CHECKS_1100_NAME ?= checks-1100
 
 ifndef CHECKS_1100_RUN
 
@@ -31,10 +33,10 @@ checks-1100:
 	@failed=; \
 	for check in $(CHECKS_1100); do \
 		echo "make $$check on $(CHECKS_1100_TILE)/final and $(CHECKS_1100_TOP)/final"; \
-		$(CHECKS_1100_MAKE) $$check || { echo "checks-1100: $$check failed"; failed="$$failed $$check"; }; \
+		$(CHECKS_1100_MAKE) $$check || { echo "$(CHECKS_1100_NAME): $$check failed"; failed="$$failed $$check"; }; \
 	done; \
-	if [ -n "$$failed" ]; then echo "checks-1100 failed:$$failed"; exit 1; fi; \
-	echo "checks-1100 passed"
+	if [ -n "$$failed" ]; then echo "$(CHECKS_1100_NAME) failed:$$failed"; exit 1; fi; \
+	echo "$(CHECKS_1100_NAME) passed"
 
 checks-1100-bad:
 	@$(CHECKS_1100_MAKE) check-timing-bad-1100

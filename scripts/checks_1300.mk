@@ -5,26 +5,22 @@
 # The tile is release 1.2's, whose own checks are in checks-1100.
 CHECKS_1300 ?= check-flat-timing check-views check-block-views check-clock check-cells check-utilization \
 	check-layout-final check-scan-top check-xprop-1100 check-handoff-1100
-CHECKS_1300_MAKE = $(MAKE) --no-print-directory -f scripts/checks_1100.mk CHECKS_1100_RUN=1 \
+CHECKS_1300_SETTINGS = \
 	CHECKS_1100_TOP=build/metal/top CHECKS_1100_BUILD=build/checks-1300 CHECKS_1100_HANDOFF=build/handoff-1.3 \
 	CHECKS_1100_TOP_SYNTH=build/assens_tx_metal/synth.v CHECKS_1100_TOP_DESIGN=designs/assens_tx_metal.json \
 	CHECKS_1100_TOP_FUNC_SDC=constraints/assens_tx_metal.func.sdc CHECKS_1100_TOP_SHIFT_SDC=constraints/assens_tx_metal.shift.sdc \
 	CHECKS_1100_TOP_BENCH=build/release-1.3/src/tb CHECKS_1100_TOP_CHAINS=build/top-1100/scan_chains.txt \
 	CHECKS_1100_NOTES=doc/integration-1.3.rst CHECKS_1100_HANDOFF_EXTRA=$(SPARE_MAP_1300)
 SPARE_MAP_1300 = build/handoff-1.3/assens_tx/spares.txt
+CHECKS_1300_MAKE = $(MAKE) --no-print-directory -f scripts/checks_1100.mk $(CHECKS_1300_SETTINGS)
 
 .PHONY: checks-1300 handoff-1.3
+# checks-1100's loop runs them, with this list and these settings
 checks-1300: build/release-1.3/src/checked $(SPARE_MAP_1300)
-	@failed=; \
-	for check in $(CHECKS_1300); do \
-		echo "make $$check on build/tile-1100/final and build/metal/top/final"; \
-		$(CHECKS_1300_MAKE) $$check || { echo "checks-1300: $$check failed"; failed="$$failed $$check"; }; \
-	done; \
-	if [ -n "$$failed" ]; then echo "checks-1300 failed:$$failed"; exit 1; fi; \
-	echo "checks-1300 passed"
+	@$(CHECKS_1300_MAKE) CHECKS_1100='$(CHECKS_1300)' CHECKS_1100_NAME=checks-1300 checks-1100
 
 handoff-1.3: $(SPARE_MAP_1300)
-	@$(CHECKS_1300_MAKE) handoff
+	@$(CHECKS_1300_MAKE) CHECKS_1100_RUN=1 handoff
 
 # Spare map of release 1.3: every spare cell of the top with its place, and
 # the patch's connections for those in use
