@@ -408,4 +408,13 @@ The record of each run is in the file named in the last column.
      - n/a
      - 0
      - n/a
-     - README, open items
+     - ``release-1.3.rst``
+   * - all levels, release 1.3: ``make signoff`` at 5901130 from a clean checkout
+     - sign-off, hand-off
+     - 1.3 top +63.8
+     - 0
+     - 1.3 top +7.3
+     - n/a
+     - 0
+     - 3,570.8 and 23 spares
+     - ``release-1.3.rst``

@@ -215,3 +215,10 @@ Not done
 
 The comparison of release 1.2's netlist with revision 1.2 was run after the
 first patch, not before it.
+
+Release
+-------
+
+The release run of ``make signoff`` at commit 5901130 rebuilt this layout
+from a clean checkout to the same final DEF and repeated every figure above
+(``runs/release-1.3.rst``).
