@@ -82,8 +82,8 @@ configuration. Both were run at 4908a05 on this run's build folder:
 16 of 16 each, and ``make checks-1300`` passed all but ``check-utilization``,
 with the figures above. Its timing sessions did not run again, since their
 inputs' content had not changed, so that run judged the release run's tables
-anew; the scan, four-state and hand-off checks ran again. CI passed from a clean clone of 4908a05 with an
-empty HOME in 14.1 min.
+anew; the scan, four-state and hand-off checks ran again. CI passed from clean clones of 4908a05 and 54d1f13
+(this record) with an empty HOME, in 14.1 and 11.9 min.
 
 Rehearsal
 ---------
