@@ -204,15 +204,7 @@ proc eco_unwired_nets {} {
 proc eco_route {drc_file bottom_layer top_layer} {
   global_route -end_incremental
   detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-  set violations 0
-  set stream [open $drc_file]
-  while {[gets $stream line] >= 0} {
-    if {[string match violation* $line]} {
-      incr violations
-    }
-  }
-  close $stream
-  return $violations
+  return [rule_violations $drc_file]
 }
 
 # Report what the ECO changed and gained, and stop on anything it left

@@ -87,3 +87,25 @@ proc check_cell_shares {level slvt_share slvt_limit hold_share hold_limit} {
   }
   puts "$level cells: within limits"
 }
+
+# Count the markers of a rule-check report as the router writes it, one
+# "violation type" line a marker with indented source and box lines. Any
+# other line stops the stage, so that a report in a form not read here
+# never passes as clean.
+proc rule_violations {report_file} {
+  if {![file exists $report_file]} {
+    error "rule check: no report $report_file"
+  }
+  set count 0
+  set stream [open $report_file]
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {![regexp {^\s*$|^\s+(srcs:|bbox =|congestion information:)} $line]} {
+      close $stream
+      error "rule check: unread line in $report_file: $line"
+    }
+  }
+  close $stream
+  return $count
+}

@@ -16,6 +16,11 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 stage_banner "detailed route"
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
 check_antennas
+set violations [rule_violations $report_dir/route_drc.rpt]
+puts "router violations $violations"
+if {$violations > 0} {
+  error "detailed route left $violations violations"
+}
 
 # Write the database before extraction, which drops the router's patches
 write_db $build_dir/13_detail_route.odb

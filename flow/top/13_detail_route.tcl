@@ -15,15 +15,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 stage_banner "detailed route"
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-set violations 0
-set stream [open $report_dir/route_drc.rpt]
-while {[gets $stream line] >= 0} {
-  if {[string match violation* $line]} {
-    incr violations
-  }
-}
-close $stream
+set violations [rule_violations $report_dir/route_drc.rpt]
 puts "router violations $violations"
+if {$violations > 0} {
+  error "detailed route left $violations violations"
+}
 
 # Join abutted tile pins. The ctx pins of neighbouring tiles touch at the
 # shared edge, so the router draws nothing and extraction finds no wire.
