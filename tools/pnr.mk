@@ -22,7 +22,7 @@ $(TILE_STAGES:%=$(TILE_BUILD)/%.odb): $(TILE_BUILD)/%.odb: $(call content,flow/t
 	@echo "layout stage $*, log in $(TILE_BUILD)/logs/$*.log"
 	@$(PNR_TOOL) $(PNR_FLAGS) -log $(TILE_BUILD)/logs/$*.log flow/tile/$*.tcl > /dev/null 2>&1 \
 		|| { tail -n 30 $(TILE_BUILD)/logs/$*.log; exit 1; }
-	@grep -h -E '^(floorplan|relay|scan|wns|tns|Design area|clock|cells|overflow|violations|eco)' $(TILE_BUILD)/logs/$*.log || true
+	@grep -h -E '^(floorplan|relay|scan|wns|tns|Design area|clock|cells|overflow|violations|router|eco)' $(TILE_BUILD)/logs/$*.log || true
 
 $(TILE_BUILD)/1_floorplan.odb: $(call content,$(TILE_NETLIST))
 $(TILE_BUILD)/2_pins.odb: $(call content,$(TILE_BUILD)/1_floorplan.odb)
