@@ -164,6 +164,9 @@ testbench run or flow run that covers it. Bench runs are named by their
      - The done line and the fallback of the plan disagree on a release with
        a listed miss.
      - low
-     - With a listed miss the 1.3 top stands at SIGNOFF OPEN, and the README
-       says that 1.3 is not signed off.
-     - the 1.3 top's sign-off verdict in the release run
+     - The sign-off command gives the 1.3 top SIGNOFF PASS, because
+       ``check-utilization`` is an own script outside it. The README, Release
+       1.3 status, says that release 1.3 is not signed off and names the open
+       target, the block aspect.
+     - the 1.3 top's SIGNOFF PASS and the failing ``check-utilization`` in the
+       release run

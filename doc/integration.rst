@@ -25,7 +25,7 @@ Releases
 ============ ======== ==========================================================================
 Release      Commit   Content
 ============ ======== ==========================================================================
-1.0          59d92d3  the block as first signed off
+1.0          59d92d3  the block as first released
 1.1          46c2a78  adds the read-only register ``REVISION`` (0x02C, ``0x00000101``) as an
                       ECO on 1.0's routed top
 1.2          1d744e5  revision 1.1 laid out anew with ``dsp_clk`` at 0.909 ns (1.1 GHz), pin

@@ -45,8 +45,12 @@ ports are undefined for ``LATENCY`` plus 10 cycles after ``dsp_rst_n`` rises.
    ``CTRL.auto_adopt`` is cleared, so no automatic load follows either.
    ``err_ready`` is low. The APB side sees ``STATUS.dsp_in_reset`` and refuses
    every ``CMD`` and ``ADOPT`` write. A command in flight is lost and its busy
-   flag clears. APB registers keep their values. No adopt results from the
-   reset.
+   flag clears. APB registers keep their values, except ``STATUS`` and
+   ``ROUND_CYCLES``. While ``dsp_in_reset`` is 1, every other ``STATUS`` bit
+   and ``ROUND_CYCLES`` read 0. The first status after the reset sets
+   ``status_valid`` again with ``round_done``, ``round_timeout`` and
+   ``ROUND_CYCLES`` at 0, and ``parity_error`` stays 0 until the next
+   ``STORE_LOAD``. No adopt results from the reset.
 
 ``apb_rst_n`` alone
    Resets the APB registers (staged values, ``CTRL`` with ``auto_adopt``, flags
@@ -70,28 +74,28 @@ Sample ``p`` of a stream or DAC bus is bits ``[8p+7:8p]``, position 0 being the
 earliest. The budgets are at the block's pins against the mean clock arrival at
 its registers.
 
-============== ===== ======= ========= ============================================= ==========
-Port           Dir   Width   Clock     Description                                   Budget
-============== ===== ======= ========= ============================================= ==========
-stream_upper   in    128     dsp_clk   upper sideband payload, 16 samples            in 450 ps
-stream_lower   in    128     dsp_clk   lower sideband payload, 16 samples            in 450 ps
-dac_i          out   128     dsp_clk   DAC in-phase samples, from registers          out 550 ps
-dac_q          out   128     dsp_clk   DAC quadrature samples, from registers        out 550 ps
-err_data       in    64      dsp_clk   four complex errors a beat                    in 400 ps
-err_valid      in    1       dsp_clk   beat valid                                    in 400 ps
-err_ready      out   1       dsp_clk   beat accepted, from a register                out 400 ps
-apb_psel       in    1       apb_clk   APB3 select                                   in 4 ns
-apb_penable    in    1       apb_clk   APB3 enable                                   in 4 ns
-apb_pwrite     in    1       apb_clk   APB3 write                                    in 4 ns
-apb_paddr      in    12      apb_clk   byte address, bits [1:0] ignored              in 4 ns
-apb_pwdata     in    32      apb_clk   write data                                    in 4 ns
-apb_prdata     out   32      apb_clk   read data                                     out 4 ns
-apb_pready     out   1       apb_clk   ready, low only in APB reset                  out 4 ns
-apb_pslverr    out   1       apb_clk   transfer refused                              out 4 ns
-scan_en        in    1       both      scan shift enable                             shift 3 ns
-scan_in        in    18      both      chains 0 to 15 tiles, 16 dsp_clk, 17 apb_clk  shift 3 ns
-scan_out       out   18      both      chain outputs                                 shift 3 ns
-============== ===== ======= ========= ============================================= ==========
+============== ===== ======= ========= ================================================ ==========
+Port           Dir   Width   Clock     Description                                      Budget
+============== ===== ======= ========= ================================================ ==========
+stream_upper   in    128     dsp_clk   upper sideband payload, 16 samples               in 450 ps
+stream_lower   in    128     dsp_clk   lower sideband payload, 16 samples               in 450 ps
+dac_i          out   128     dsp_clk   DAC in-phase samples, from registers             out 550 ps
+dac_q          out   128     dsp_clk   DAC quadrature samples, from registers           out 550 ps
+err_data       in    64      dsp_clk   four complex errors a beat                       in 400 ps
+err_valid      in    1       dsp_clk   beat valid                                       in 400 ps
+err_ready      out   1       dsp_clk   beat accepted, from a register                   out 400 ps
+apb_psel       in    1       apb_clk   APB3 select                                      in 4 ns
+apb_penable    in    1       apb_clk   APB3 enable                                      in 4 ns
+apb_pwrite     in    1       apb_clk   APB3 write                                       in 4 ns
+apb_paddr      in    12      apb_clk   byte address, bits [1:0] ignored                 in 4 ns
+apb_pwdata     in    32      apb_clk   write data                                       in 4 ns
+apb_prdata     out   32      apb_clk   read data                                        out 4 ns
+apb_pready     out   1       apb_clk   ready, 1 in every access phase outside APB reset out 4 ns
+apb_pslverr    out   1       apb_clk   transfer refused                                 out 4 ns
+scan_en        in    1       both      scan shift enable                                shift 3 ns
+scan_in        in    18      both      chains 0 to 15 tiles, 16 dsp_clk, 17 apb_clk     shift 3 ns
+scan_out       out   18      both      chain outputs                                    shift 3 ns
+============== ===== ======= ========= ================================================ ==========
 
 Error ``j`` (0 to 3) of a beat is I in ``err_data[16j+7:16j]`` and Q in
 ``err_data[16j+15:16j+8]``, both 8-bit signed.
@@ -108,6 +112,8 @@ Figure           Value   Meaning
 ================ ======= =====================================================================
 LATENCY          29      stream ports to DAC ports, in ``dsp_clk`` cycles
 COEF_TO_DAC      4       tiles load a set at edge ``A``, the first block with it leaves after ``A + 4``
+APPLY_TO_DAC     15      cosines and sines made live at edge ``E`` are used in every position from the
+                         block that leaves after ``E + 15`` on, earlier blocks use the old values
 AUTO_LOAD_EDGES  3       tiles load a round's update at edge ``U + 3``, ``U`` being the update edge
 CAPTURE_OFFSET   16      capture row 0 leaves the DAC ports after edge ``R + 16``
 TIMEOUT          8,160   a round without its 1,024 error beats ends at edge ``R + 8160``
@@ -130,7 +136,8 @@ Offset  Name             Access Fields
 0x008   CMD              WO     [3:0] command code (table below)
 0x00C   ADOPT            WO     [0] write 1 to adopt the shadow set in every tile, 0 does nothing
 0x010   STATUS           RO     flags (table below)
-0x014   ROUND_CYCLES     RO     [13:0] length of the last round in ``dsp_clk`` cycles
+0x014   ROUND_CYCLES     RO     [13:0] length of the last round that ended, in ``dsp_clk`` cycles, kept while a
+                                round runs, 0 after a ``dsp_rst_n``
 0x018   STORE_ADDR       RW     [4:0] bin, [8] word (0: ``w[0..3]``, 1: ``w[4..7]``)
 0x01C   STORE_WDATA0     RW     [31:0] bits 31 to 0 of a store word
 0x020   STORE_WDATA1     RW     [13:0] bits 45 to 32 of a store word
@@ -142,7 +149,8 @@ Offset  Name             Access Fields
 0x0C0   SIN_0 to _15     RW     [7:0] staged sine of position ``p`` at ``0x0C0 + 4p``
 ======= ================ ====== =====================================================================
 
-Reserved bits read 0. Every other address, a write to a read-only register and
+Reserved bits read 0 and are ignored on writes, so ``CMD`` takes its code from
+[3:0] alone. Every other address, a write to a read-only register and
 a read of a write-only one are refused. ``ID`` and ``REVISION`` are constants,
 and every other register resets to 0.
 
@@ -178,12 +186,15 @@ Bit   Flag             Meaning
 1     cmd_busy         a ``CMD`` is being carried to the ``dsp_clk`` domain
 2     adopt_busy       an ``ADOPT`` is being carried
 3     round_busy       a round was started and its end has not been seen yet, or no status has arrived
-                       since a reset ended (about 50 ns)
+                       since a reset ended, 0 while ``dsp_in_reset``. Status arrives by the fifth
+                       ``apb_clk`` edge after the later reset pin rises, so a ``STATUS`` read whose setup
+                       phase ends on the sixth edge or later shows ``status_valid``.
 4     round_done       the last round ended with an update, 0 while ``round_busy``
 5     round_timeout    the last round ended by its timeout without an update, 0 while ``round_busy``
 6     parity_error     the last ``STORE_LOAD`` found a parity error or an invalid word, valid when
                        ``cmd_busy`` falls, cleared by a good load
-7     status_valid     the status from the ``dsp_clk`` domain has been refreshed since the APB reset
+7     status_valid     the status from the ``dsp_clk`` domain has been refreshed since the last reset of
+                       either domain
 ===== ================ =================================================================================
 
 Configuration
@@ -209,8 +220,19 @@ whose first synchroniser stage settles late: six to eight. A ``STATUS`` read
 whose setup phase ends on the first to sixth ``apb_clk`` edge after the edge that
 completes the ``CMD`` write shows ``cmd_busy`` set, one that ends it on the ninth
 edge or later shows it clear, and one on the seventh or eighth edge may show
-either. The crossings into ``dsp_clk`` add at most 2 ns and move no ``apb_clk``
-edge.
+either. The ``ADOPT`` request is launched one ``apb_clk`` edge before a ``CMD``'s
+would be, so a ``STATUS`` read whose setup phase ends on the first to fifth edge
+after the edge that completes the ``ADOPT`` write shows ``adopt_busy`` set, one
+on the eighth edge or later shows it clear, and one on the sixth or seventh may
+show either. The crossings into ``dsp_clk`` add at most 2 ns and move no
+``apb_clk`` edge.
+
+A command acts in the ``dsp_clk`` domain on the third ``dsp_clk`` edge after the
+``apb_clk`` edge that completes the ``CMD`` write, or on the fourth when the
+first synchroniser stage settles late, counted as in Clocks and resets.
+``STORE_LOAD`` writes the shadow set three edges after that edge, and the
+round's edge ``R`` (Capture round) is the edge after the one on which
+``CAPTURE`` acts.
 
 Adoption
 --------
@@ -294,7 +316,9 @@ after ``U`` leaves the load at ``U + 3``.
 
 At one beat in four cycles from ``R`` with a skip of 1,000, the update lands at
 ``R + 8127``. At one beat a cycle with no skip, it lands at ``R + 4379``, because
-the correlation waits for the last capture row.
+the correlation waits for the last capture row. For any other monitor the
+update edge is free, and it lies within the 8,192 cycles above for every
+monitor that keeps that rate.
 
 Status
 ------
@@ -371,7 +395,10 @@ Requests                                                    Outcome
 ``CMD`` write while ``cmd_busy``                            refused
 ``ADOPT`` write while ``adopt_busy``                        refused
 ``CMD`` or ``ADOPT`` write while ``dsp_in_reset``           refused, whatever ``ADOPT[0]`` holds
-``CAPTURE``, ``SHADOW_WRITE`` or ``STORE_LOAD`` in a round  refused, because the update owns the shadow set
+``CAPTURE``, ``SHADOW_WRITE`` or ``STORE_LOAD`` in a round  refused while ``round_busy`` is 1 (also from the update
+                                                            edge until ``STATUS`` shows the end, and before the
+                                                            first status after a reset), because the update owns
+                                                            the shadow set
 ``CAPTURE`` while a capture runs                            refused (``round_busy``)
 ``COS_p``/``SIN_p`` write during ``APPLY``                  refused, the staged values are held
 ``SHADOW_i`` write during ``SHADOW_WRITE``/``SHADOW_READ``  refused
@@ -385,6 +412,8 @@ Requests                                                    Outcome
 ``apb_rst_n`` in a round with ``auto_adopt``                the round updates the shadow set, no automatic load
                                                             (Capture round)
 ``SHADOW_READ`` during a round                              served, returns the set before or after the update
+``STORE_SAVE`` during a round                               served, saves the set before or after the update, with
+                                                            that set's adapted bit
 APB and the ``dsp_clk`` side on the coefficient store       never meet, only commands access the store
 Error beats beyond 1,024                                    not taken (``err_ready`` is low)
 Error beats before the skip ends                            taken and discarded
