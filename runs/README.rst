@@ -418,3 +418,21 @@ The record of each run is in the file named in the last column.
      - 0
      - 3,570.8 and 23 spares
      - ``release-1.3.rst``
+   * - top, release 1.3, finish stage on a spliced copy with one new wire moved half a track
+     - finish stage, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9 markers
+     - n/a
+     - ``metal-1.3.rst``
+   * - all levels, release 1.3 run again: ``make signoff`` at 83143d7 from a clean checkout
+     - sign-off, hand-off
+     - 1.3 top +63.8
+     - 0
+     - 1.3 top +7.3
+     - n/a
+     - 0 (finish stage and sampled windows)
+     - 3,570.8 and 23 spares
+     - ``release-1.3.rst``

@@ -117,9 +117,11 @@ as above, the AO22's input pairs swapped                     clean
 
 The router's own report keeps about 400 violations of the held wiring
 against the released pins that the copy leaves off the branch nets, which it
-cannot mend. ``flow/metal/3_finish.tcl`` therefore checks the spliced layout
-as a whole (``drt::check_drc``): 0 violations. The route takes under a
-minute on 8 threads.
+cannot mend (410 in the runs at 83143d7). ``flow/metal/3_finish.tcl``
+therefore checks the spliced layout as a whole (``drt::check_drc``), counts
+the markers of its report and stops before the final views on any. It found
+0 markers in the runs at 83143d7 (below). The route takes under a minute on
+8 threads.
 
 The new wiring is 554 pieces, 499 um, with 104 V1, 238 V2 and 172 V3 vias.
 The held layers are V4 to Pad. ``doc/figures/assens_tx_metal.png`` shows
@@ -210,15 +212,71 @@ command unit's reset mask; the three load stages are flushed under the
 adopt mask. The four-state check runs on the final netlist
 (``check-xprop-1100`` in ``make checks-1300``).
 
+Rule check of the spliced layout
+--------------------------------
+
+Up to commit 86adb32 the finish stage ran the rule check and wrote its
+report, but then counted the marker categories into a variable that nothing
+read, and its make rule printed the check's log lines and went on. A spliced
+layout with faults would have reached the final views and the sign-off, whose
+rule deck samples windows. The tap trial above with 3 end-of-line faults
+between two new nets at ``spare_0_3_10`` would have passed the stage.
+
+Commit 7e29ce0 counts the markers of the report (``rule_violations`` in
+``flow/common/report.tcl``, one ``violation type`` line a marker), prints the
+count and stops the stage on one or more. The reader stops on a missing
+report and on any line that it does not read. The same commit makes the
+tile's and the top's detailed route stop on router violations: the tile's
+stage had not counted them, and the top's had printed the count and gone on,
+so a route with violations would have passed through an ECO stage with
+nothing to repair.
+
+The bad input was a copy of the spliced layout (``build/x/metal-bad``) in
+which the first M4 wire of ``ctrl_auto_adopt_next``, from (10.377, 111.228)
+to (13.797, 111.228), was moved up by 24 nm, half the M4 pitch::
+
+   $ make METAL_BUILD=build/x/metal-bad -o build/x/metal-bad/2_route.def build/x/metal-bad/15_finish.odb
+   metal drc: 9 markers, report in build/x/metal-bad/reports/metal_drc.rpt
+   Error: 3_finish.tcl, 28 metal drc: 9 markers in the spliced layout
+   make: *** [tools/metal.mk:63: build/x/metal-bad/15_finish.odb] Error 1
+
+============================== =======
+Marker                         Count
+============================== =======
+Metal Spacing                  3
+Short                          1
+Width Table                    2
+Rect Only                      2
+RightWayOnGridOnly             1
+============================== =======
+
+No final view was written. Read on its own, the reader gave 9 for that
+report, 0 for the clean layout's, 410 for the router's report of the routing
+copy (the count that the router's own log gives), and stopped on a report
+with one line in another form and on a missing report.
+
+The release run of ``make signoff`` from a clean clone of 83143d7 then
+rebuilt release 1.2 and this ECO with the mended stages. The finish stage
+printed ``metal drc: 0 markers``, the final DEF matched
+``eco/release-1.3.sha256``, and the 1.3 sign-off and ``make checks-1300``
+repeated every figure of this record (``runs/release-1.3.rst``, Run again
+at 83143d7).
+
 Not done
 --------
 
 The comparison of release 1.2's netlist with revision 1.2 was run after the
 first patch, not before it.
 
+The router's wiring check finds 32 faults in the final DEF, all where the new
+wires meet the held wiring of the 18 nets that gain pins, and an open on
+``_04279_`` at ``spare_1_3_5/B``, whose branch ends with a V1 on the pin
+(``tools/README.rst``). The final DEFs of the earlier releases have none. The
+sign-off's LVS finds no net open. The finish stage does not run this check.
+
 Release
 -------
 
-The release run of ``make signoff`` at commit 5901130 rebuilt this layout
-from a clean checkout to the same final DEF and repeated every figure above
-(``runs/release-1.3.rst``).
+The release runs of ``make signoff`` at commits 5901130 and 83143d7 rebuilt
+this layout from a clean checkout to the same final DEF and repeated every
+figure above (``runs/release-1.3.rst``).

@@ -85,6 +85,55 @@ inputs' content had not changed, so that run judged the release run's tables
 anew; the scan, four-state and hand-off checks ran again. CI passed from clean clones of 4908a05 and 54d1f13
 (this record) with an empty HOME, in 14.1 and 11.9 min.
 
+Run again at 83143d7
+--------------------
+
+The finish stage of the metal-only ECO had run its rule check on the spliced
+layout without reading the result (``runs/metal-1.3.rst``, Rule check of the
+spliced layout). Commit 7e29ce0 makes it count the markers and stop on any,
+and makes the tile's and the top's detailed route stop on router violations.
+``make signoff`` then ran from a clean clone of 83143d7 beside the locked
+limits, with an empty build folder and an empty HOME, from 17:24 to 21:28
+(244 min).
+
+The layout stages printed these counts:
+
+=================================== =========================================
+Stage                               Count
+=================================== =========================================
+release 1.0 tile, detailed route    router violations 0
+release 1.0 top, detailed route     router violations 0
+release 1.1 ECO, reroute            eco router violations 0
+release 1.2 tile, detailed route    router violations 0
+release 1.2 top, detailed route     router violations 0
+release 1.2 top, ECO reroute        eco router violations 0
+release 1.3 finish stage            metal drc: 0 markers
+=================================== =========================================
+
+Both tiles and release 1.0's top had nothing for their ECO stage to repair,
+so their final layouts are their detailed routes, whose counts no stage
+had judged before. ``check-releases`` matched all six final DEFs to their
+digests, so every layout, 1.3's among them, is the one released.
+
+Every configuration gave SIGNOFF PASS with the figures of the table above,
+to the last digit given there: ``assens_tx_metal`` 31 checks, both 1.2
+levels 28 and 30, both 1.0 levels 28 and 30, and the 1.1 ECO 31. The source
+checks (``assens_tx_sources``, PARTIAL) passed lock, design, bench, coverage
+and mutants. The 1.3 top's ``record`` compared 19 of 19 figures and all
+were equal. The excerpts ``runs/signoff/assens_tx_metal*`` come from this
+run.
+
+Release 1.0's checks, ``make eco-checks``, ``make checks-1100``, ``make
+checks-1300`` and ``make check-auto-adopt-mutants`` again passed everything
+but ``check-utilization`` (``signoff/pending``), so ``make signoff`` ended
+with exit 2. ``make checks-1300`` repeated every figure of Own checks above:
+flat timing +25.4 ps at SS and +7.0 ps at FF, hops +68.9 ps, 8.0 ps between
+flat and tile-model timing, the latest clock edge at 583.8 ps with 66.6 ps
+of skew, views within 3.6 ps, SLVT 6.32% and hold cells 5.27%, all 18
+chains shifting, the four-state check passing, and a spare map of 23 used
+and 229 free spares. ``make check-auto-adopt-mutants`` and ``make
+check-revision-mutants`` killed 16 of 16 each.
+
 Rehearsal
 ---------
 
@@ -107,3 +156,10 @@ Not run or open
   568.8 ps, limit 590 ps).
 * DRC runs on sampled windows, and LVS traces metal to the cells' pins
   without a device deck, as the sign-off notes say.
+* The router's wiring check finds 32 faults in the 1.3 DEF where the new
+  wires meet the held wiring, among them an open on ``_04279_`` at
+  ``spare_1_3_5/B`` (``runs/metal-1.3.rst``, Not done). The sign-off's LVS
+  finds none of the 30,433 nets open.
+* The sign-off's ``rtl`` check of the 1.3 top rests on 20,000 random cycles
+  for 86 of 17,470 compare points, as its notes say. Its ``equiv`` check
+  proves the final netlist equal to revision 1.2.
