@@ -46,11 +46,12 @@ ports are undefined for ``LATENCY`` plus 10 cycles after ``dsp_rst_n`` rises.
    ``err_ready`` is low. The APB side sees ``STATUS.dsp_in_reset`` and refuses
    every ``CMD`` and ``ADOPT`` write. A command in flight is lost and its busy
    flag clears. APB registers keep their values, except ``STATUS`` and
-   ``ROUND_CYCLES``. While ``dsp_in_reset`` is 1, every other ``STATUS`` bit
-   and ``ROUND_CYCLES`` read 0. The first status after the reset sets
-   ``status_valid`` again with ``round_done``, ``round_timeout`` and
-   ``ROUND_CYCLES`` at 0, and ``parity_error`` stays 0 until the next
-   ``STORE_LOAD``. No adopt results from the reset.
+   ``ROUND_CYCLES``. ``round_busy`` reads 0 while ``dsp_in_reset`` is 1. From
+   the ``apb_clk`` edge after the one that sets ``dsp_in_reset`` until it
+   clears, every other ``STATUS`` bit and ``ROUND_CYCLES`` read 0. The first
+   status after the reset sets ``status_valid`` again with ``round_done``,
+   ``round_timeout`` and ``ROUND_CYCLES`` at 0, and ``parity_error`` stays 0
+   until the next ``STORE_LOAD``. No adopt results from the reset.
 
 ``apb_rst_n`` alone
    Resets the APB registers (staged values, ``CTRL`` with ``auto_adopt``, flags
